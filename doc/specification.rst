@@ -1,0 +1,302 @@
+Specification
+=============
+
+``stlb`` is the clustered second-level TLB of an eight-core cluster, in ASAP7
+at 1.1 GHz (909 ps) at the SS corner, 0.63 V and 100 C. It caches 4 KB pages
+in aligned clusters of eight, and 2 MB and 1 GB pages. The top level holds the
+hub ``stlb_hub`` as flat logic and ``NUM_BANKS`` instances of the hardened
+partition ``stlb_bank``. ``NUM_BANKS`` is 8 or 4, because the bank hash needs
+a power of two. The ports, registers and resets seen from outside are given in
+the interface document; this document gives the design behind them.
+
+Clocks and modes
+----------------
+
+=========== ============ ============== ============== ===============================
+Clock       Source port  ``func``       ``shift``      Contents
+=========== ============ ============== ============== ===============================
+``clk``     ``clk``      0.909 ns       10 ns          everything but the APB slave
+``apb_pclk`` ``apb_pclk`` 5.0 ns        10 ns          APB slave and its crossing side
+=========== ============ ============== ============== ===============================
+
+The clocks are asynchronous in ``func``. In ``shift``, ``scan_en`` is 1.
+Clock gates are ``ICGx1_ASAP7_75t_L`` behind the wrapper ``stlb_clock_gate``,
+with the test enable on ``scan_en``. The plan names the RVT gate; the LVT
+twin is used so that the design takes its cells from the LVT and SLVT
+libraries alone.
+
+Reset synchronizers ``stlb_reset_sync`` use ``DFFASRHQNx1_ASAP7_75t_L`` flops
+with asynchronous reset and are left out of the scan chains. Every other flop
+has a synchronous reset or none. Data synchronizers are ``stlb_sync``, two
+flops of the receiving clock.
+
+Address mapping
+---------------
+
+The cluster number is VA[47:15].
+
+=========== ======================================================================
+Item        Definition
+=========== ======================================================================
+bank, 8     VA[17:15] xor VA[20:18] xor ... xor VA[47:45] (eleven 3-bit groups)
+bank, 4     XOR of the 2-bit groups VA[16:15] to VA[46:45], with VA[47] into bit 0
+set         VA[25:18]
+tag         {VA[47:26], VA[17]} (23 bits)
+=========== ======================================================================
+
+The set and tag are the same for both bank counts, so one partition serves
+both. The function ``bank_hash`` in ``stlb_pkg`` is the reference.
+
+Bank interface
+--------------
+
+The bank's ports, 194 wires in total. Every input is registered at B0 and
+every output is driven from a B3 register.
+
+================== ===== ===== ==================================================
+Port               Dir   Width Meaning
+================== ===== ===== ==================================================
+``clk``            in    1
+``rst_n``          in    1     the hub's synchronized reset, registered again in the bank
+``scan_en``        in    1
+``scan_in``        in    2
+``scan_out``       out   2
+``cfg_enable``     in    1     translations may hit and be installed
+``cfg_parity_en``  in    1     parity errors are checked
+``req_valid``      in    1
+``req_op``         in    3     operation, ``OP_*`` in ``stlb_pkg``
+``req_va``         in    36
+``req_asid``       in    16
+``req_vmid``       in    8
+``req_access``     in    4     lookup access; invalidation kind in bits 1:0
+``req_tag``        in    12
+``req_port``       in    3
+``req_entry``      in    4     miss table entry of a replay
+``rsp_valid``      out   1
+``rsp_type``       out   2     ``RSP_RESP``, ``RSP_MISS`` or ``RSP_DONE``
+``rsp_replay``     out   1     the result is of a replay
+``rsp_entry``      out   4
+``rsp_port``       out   3
+``rsp_tag``        out   12
+``rsp_frame``      out   32
+``rsp_attr``       out   6
+``rsp_page_valid`` out   8
+``rsp_offsets``    out   24
+``err_valid``      out   1     one report a cycle
+``err_code``       out   2     ``ERR_*`` in ``stlb_pkg``
+``err_way``        out   2
+================== ===== ===== ==================================================
+
+A FILL travels in two beats, ``OP_FILL0`` and then ``OP_FILL1`` in the next
+cycle, each over the 83 request field bits ``{req_va, req_asid, req_vmid,
+req_access, req_tag, req_port, req_entry}``, packed as ``fill_beat0_t`` and
+``fill_beat1_t``. A miss returns its request in ``rsp_frame``, ``rsp_attr``,
+``rsp_page_valid`` and ``rsp_offsets``, packed as ``miss_payload_t``, with
+``rsp_tag`` and ``rsp_port``.
+
+Every operation that answers a port gives ``RSP_RESP`` or ``RSP_MISS``.
+INV_PAGE and FA_CLEAR give ``RSP_DONE`` at the same latency. SWEEP gives
+``RSP_DONE`` when its last write is done, and so does the initialization
+sweep after reset.
+
+Bank pipeline
+-------------
+
+An operation is issued when the hub's bank request register is loaded at edge
+E. The latency is the same for every operation.
+
+===== ======= =================================================================
+Edge  Stage   Work
+===== ======= =================================================================
+E     issue   hub request register, transport to the bank
+E+1   B0      input register; SRAM address and enable driven
+E+2   B1      SRAM read (data out after this edge); FA array compare
+E+3   B2      tag compare of each way, parity check, requested page's valid bit and offset in each way
+E+4   B3      way select, FA merge, PLRU update, result and write data registered; result at the pins
+E+5   hub     result register in the hub; the SRAM write of a read-modify-write operation
+===== ======= =================================================================
+
+The read-modify-write operations are FILL (beat 1), INV_PAGE and FA_CLEAR.
+One issued at E reads at E+2 and writes at E+5 (SRAM edge); FA entries
+change at E+5 too. The hub issues nothing else to that bank at E+1, E+2 and
+E+3: E+3 is the write's SRAM slot, and an operation issued at E+1 or E+2
+would read the set before the write. The first beat of a FILL (at E-1) does
+no SRAM access.
+
+Operations:
+
+- LOOKUP and REPLAY: compare the four ways of the set and the FA array. A way
+  hits if its entry is valid, tag, VMID and (ASID or global) match, the
+  requested page is valid, its tag word passes parity and its data word
+  passes parity, and the access is not a store to an entry with dirty clear.
+  An FA entry hits by the same rule at its page size. Exactly one hit gives
+  ``RSP_RESP`` and updates the PLRU state; none gives ``RSP_MISS`` with the
+  request. Two or more hits give ``RSP_MISS`` and an ``ERR_MULTI_HIT``
+  report. With ``cfg_enable`` low every lookup misses.
+- FILL, 4 KB, with install set: reads the set. It writes the way whose entry
+  has the same virtual cluster, ASID, VMID, physical cluster, attributes,
+  dirty and global; else an invalid way; else a way with a parity error; else
+  the PLRU victim. In the same write, every other way of the same virtual
+  cluster, ASID and VMID loses the new entry's pages; a way left with no page
+  is written invalid. The written way becomes most recently used.
+- FILL, 2 MB or 1 GB, with install set: compares the FA array and overwrites
+  a matching entry (same size, VA, ASID, VMID), else an invalid entry, else
+  the entry at the replacement pointer, which then advances.
+- FILL with install clear writes nothing. Every FILL gives ``RSP_RESP``: the
+  fault response when fault is set, else the translation from the beats.
+- INV_PAGE: reads the set; every way that matches VA cluster, VMID and (ASID
+  or global) loses the page, and is written invalid if no page is left. FA
+  entries that cover VA under the same rule are cleared.
+- FA_CLEAR: clears FA entries that cover VA under the INV_PAGE rule.
+- SWEEP: the bank walks its 256 sets, at most four cycles a set, while the
+  hub sends it nothing, and clears every matching entry (kind in
+  ``req_access[1:0]``), FA entries included. It then gives ``RSP_DONE``.
+- Parity: the tag word is checked on every valid way, the data word only on a
+  way whose tag matches. A way with an error does not hit and is reported
+  (``err_valid``, code and way, at B3). A read-modify-write that reads a way
+  with an error writes it invalid.
+- FILL with inject set writes its new tag word (inject_data clear) or data
+  word (set) with every parity bit inverted.
+
+SRAM words
+~~~~~~~~~~
+
+Each way has a tag SRAM and a data SRAM, ``fakeram_256x64`` behind the
+wrapper ``stlb_sram``.
+
+========= ==================================================================
+Word      Fields
+========= ==================================================================
+tag       entry valid, tag (23), ASID (16), VMID (8), global, attributes (6), dirty, 8 parity bits
+data      PA[43:15] (29), page valid (8), offsets (8 x 3), 3 parity bits
+========= ==================================================================
+
+Parity is even over groups of the word: tag parity bit i covers payload bits
+7i+6:7i, data parity bit i covers payload bits 21i+20:21i. An all-zero word
+is an invalid entry with good parity. After reset the bank writes both words
+of every way of every set to zero before its first ``RSP_DONE``.
+
+The FA array holds 16 entries in flops: valid, size (2 MB or 1 GB), VA[47:21],
+ASID, VMID, global, attributes, dirty and PA[43:21]. The PLRU state is a
+three-bit tree for each of the 256 sets.
+
+Hub
+---
+
+A lookup's path, with no contention:
+
+===== ===================================================== ======================
+Edge  Register                                              Place
+===== ===================================================== ======================
+A     port stage: request accepted                          channel under the core
+A+1   ingress queue                                         hub
+A+2   bank grant                                            hub
+A+3   port accept; bank request register (issue)            hub
+A+4   B0                                                    bank
+A+5   SRAM read                                             bank
+A+6   B2                                                    bank
+A+7   B3                                                    bank
+A+8   result register                                       hub
+A+9   response selected for its port                        hub
+A+10  response register, ``rsp_valid`` at the pin           channel under the core
+===== ===================================================== ======================
+
+Port stage
+~~~~~~~~~~
+
+Each port has a stage ``stlb_port_stage`` in the channel under its core's
+pins. It registers the request, holds a credit for each free ingress queue
+entry and drives ``core<i>_req_ready`` from a register while a credit is
+free, gated by the synchronized reset. It registers the response at the pins.
+
+Ingress queue
+~~~~~~~~~~~~~
+
+Six entries for each port, each with its bank index computed on entry. Every
+bank arbiter sees, for each port, that port's oldest entry for the bank, and
+whether it is the port's oldest entry of all.
+
+Issue arbiter
+~~~~~~~~~~~~~
+
+Two cycles. In the first, each bank arbiter picks one source and registers a
+grant (A+2). Priority on a bank: the reserved write slot of a
+read-modify-write (nothing is granted), then the second beat of a FILL, then
+a FILL, then invalidation operations, then replays of waiting misses, then
+port requests. Among port requests, one that is its port's oldest entry wins
+over one that is not, and round robin decides within each class. A port
+request is granted only while the bank's retry queue has a free entry for
+every lookup in flight to that bank. In the second cycle each port accepts
+one of its grants (A+3). Each port has one issue token a cycle, shared by all
+banks: at most one operation that answers port p is issued in a cycle, so
+port p receives at most one result a cycle. A FILL or replay for port p takes
+the token first. A grant that its port does not accept is lost, and the bank
+is idle in that slot. Nothing is granted to a bank during its SWEEP or its
+initialization sweep, nor between an invalidation operation's issue and its
+write.
+
+Response return
+~~~~~~~~~~~~~~~
+
+A result of type ``RSP_RESP`` is routed to the port in ``rsp_port``. By the
+issue token, at most one bank answers a port in a cycle, so no arbitration is
+needed.
+
+Miss unit
+~~~~~~~~~
+
+The miss table has 16 entries, indexed by ``walk_id``. An entry is free,
+walking (its walk queued or sent), or waiting on a walking entry. Each bank
+has a retry queue of eight entries. Every miss of a port lookup enters its
+bank's retry queue. In a cycle with no replay result, the miss unit takes the
+oldest miss of one bank, in round robin over non-empty queues, when the table
+has a free entry. It then compares the miss with every walking entry (cluster
+VA[47:15], ASID, VMID): on a match the entry waits on that walk, else it is a
+new walking entry and its id joins the walk queue. The walk queue sends ids to
+the walker in order on ``walk_*``.
+
+A replay is a lookup of a waiting entry, issued once its walk's FILL has been
+issued. A replay that hits frees its entry. A replay that misses keeps its
+entry and is compared again, as above, in the cycle its result returns. The
+miss unit issues at most one replay a cycle, and replay results bypass the
+retry queues.
+
+The retry queue needs a free entry for every port lookup in flight to its
+bank. With grants at A+2 and results at A+8, eight entries keep one lookup a
+cycle flowing; six would stall the bank one cycle in four.
+
+Fill unit
+~~~~~~~~~
+
+Takes one line at a time when the entry named by ``fill_id`` is walking and
+its walk was sent; else the line is accepted and dropped. It forms the entry
+by the fill rule of the interface document and issues one FILL (two beats) to
+the bank of the walk's VA, with install clear when the entry is marked not to
+install, when ``cfg_enable`` is low or on a fault. The FILL's result is the
+response to the requester. At its issue the walking entry is freed and its
+waiters become ready to replay. ``fill_ready`` is high while the line buffer
+is empty.
+
+Invalidate unit
+~~~~~~~~~~~~~~~
+
+Takes one invalidation. At the transfer every allocated miss table entry is
+marked not to install. It then issues INV_PAGE to the hashed bank and FA_CLEAR
+to every other bank (page kind), or SWEEP to every bank (other kinds), each
+as a read-modify-write. It waits for ``RSP_DONE`` from every bank, for every
+marked walking entry to be freed, and then eight cycles, so that every
+result issued before its last write and every marked walk's response has
+left the pins. It then pulses ``inv_done`` and raises ``inv_ready``.
+
+A lookup issued to a bank between an invalidation operation's issue and its
+write would read the old set and could answer after ``inv_done``; the
+arbiter therefore grants nothing to that bank in those cycles.
+
+Control and parity log
+~~~~~~~~~~~~~~~~~~~~~~
+
+The APB3 slave holds CTRL and INJECT in ``apb_pclk``. The CTRL bits cross to
+``clk`` through ``stlb_sync``. INJECT's arm crosses as a toggle and returns a
+toggle when a FILL has used it. Bank reports are counted in ``clk`` and
+copied to ``apb_pclk`` by a toggle handshake that repeats continuously, so a
+reset of either side alone loses nothing after release.
