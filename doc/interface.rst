@@ -223,13 +223,13 @@ of its own domain. Every ready output (``core<i>_req_ready``, ``fill_ready``,
 ``inv_ready``, ``apb_pready``) is low while its reset pin is low, from the
 moment of assertion.
 
-============== ============== =================================================================
-Reset          Minimum length Effect
-============== ============== =================================================================
-``rst_n``      8 ``clk``      Clears every request, walk, fill and invalidation in flight. After release each bank writes every entry invalid (about 260 cycles). Ready outputs rise after that. The walker must be reset by the same ``rst_n``. Control register values are kept, and the error log in ``clk`` is cleared.
+=============== ============== =============================================================================================================================================================================================================================================================================================
+Reset           Minimum length Effect
+=============== ============== =============================================================================================================================================================================================================================================================================================
+``rst_n``       8 ``clk``      Clears every request, walk, fill and invalidation in flight. After release each bank writes every entry invalid (about 260 cycles). Ready outputs rise after that. The walker must be reset by the same ``rst_n``. Control register values are kept, and the error log in ``clk`` is cleared.
 ``apb_presetn`` 4 ``apb_pclk`` Returns the control registers to their reset values, which reach ``clk`` within 4 ``clk`` cycles after release. Traffic on ``clk`` continues. ERR_COUNT and ERR_LAST are copied again after release.
-both           the longer     As both.
-============== ============== =================================================================
+both            the longer     As both.
+=============== ============== =============================================================================================================================================================================================================================================================================================
 
 An access in the first cycle after a reset's release is handled normally
 once the ready output is high. A transfer of a crossing cut by a reset of one

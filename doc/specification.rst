@@ -12,12 +12,12 @@ the interface document; this document gives the design behind them.
 Clocks and modes
 ----------------
 
-=========== ============ ============== ============== ===============================
-Clock       Source port  ``func``       ``shift``      Contents
-=========== ============ ============== ============== ===============================
-``clk``     ``clk``      0.909 ns       10 ns          everything but the APB slave
-``apb_pclk`` ``apb_pclk`` 5.0 ns        10 ns          APB slave and its crossing side
-=========== ============ ============== ============== ===============================
+============ ============ ========== ========== ===============================
+Clock        Source port  ``func``   ``shift``  Contents
+============ ============ ========== ========== ===============================
+``clk``      ``clk``      0.909 ns   10 ns      everything but the APB slave
+``apb_pclk`` ``apb_pclk`` 5.0 ns     10 ns      APB slave and its crossing side
+============ ============ ========== ========== ===============================
 
 The clocks are asynchronous in ``func``. In ``shift``, ``scan_en`` is 1.
 Clock gates are ``ICGx1_ASAP7_75t_L`` behind the wrapper ``stlb_clock_gate``,
@@ -123,6 +123,41 @@ E+3: E+3 is the write's SRAM slot, and an operation issued at E+1 or E+2
 would read the set before the write. The first beat of a FILL (at E-1) does
 no SRAM access.
 
+Each stage registers the following. The SRAM address and enables are driven
+from B0 (or the sweep sequencer) in the read cycle and from the B3 write
+registers in the write cycle, so a read and a write never share a cycle.
+
+===== ==========================================================================
+Stage Registers
+===== ==========================================================================
+B0    request pins (the fields behind a clock gate enabled by ``req_valid``), ``cfg_enable``, ``cfg_parity_en``
+B1    one flag for each kind of operation, request fields, second FILL beat, compare rule, FA compare of VA, ASID and VMID for each entry
+B2    for each way: entry valid, match, same entry, tag and data parity error, hit, requested page's offset, attributes, PA, page valid and offsets. FA hit, multiple hit and merged frame. PLRU state of the set. The payload given when no lookup hits: the request of a miss, the translation of a FILL, or zero.
+B3    result and error report at the pins, SRAM write set, enables and words, FA write and clear vectors, PLRU use
+===== ==========================================================================
+
+The way compare works on the SRAM outputs directly. The SRAM output is not
+registered. A FILL keeps its first beat in the B1 request fields and its FA
+compare in the B1 compare registers while the second beat enters B0. The
+target of a large-page FILL is chosen in B3 from the B2 match, and the valid
+bits and the replacement pointer are read there. They cannot change between
+the compare and B3, because the hub issues nothing that writes in between.
+
+The PLRU state of a set is a tree: bit 0 selects the pair (1: ways 2 and 3),
+bit 1 the way in ways 0 and 1, bit 2 the way in ways 2 and 3. The victim is
+``{bit0, bit0 ? bit2 : bit1}``. A use sets the bits on its path to point
+away from the way used. The use is registered at B3 (E+4) and written at E+5.
+A read of the same set in that cycle (the victim read of a FILL at B1) takes
+the pending use, so a FILL sees every use before it. A hit on an FA entry does
+not change the PLRU state.
+
+After the bank's reset the initialization sweep writes both words of every
+way zero and every PLRU state zero, one set a cycle. If ``rst_n`` is first
+sampled high at edge R, its ``RSP_DONE`` is at the pins after edge R+258. A SWEEP reads the tag words
+of one set every second cycle, so its reads fall on one parity of cycle and
+its writes on the other. Its ``RSP_DONE`` is at the pins after edge E+515. The FA entries that match the kind are
+cleared by every set operation of the sweep.
+
 Operations:
 
 - LOOKUP and REPLAY: compare the four ways of the set and the FA array. A way
@@ -137,11 +172,14 @@ Operations:
   has the same virtual cluster, ASID, VMID, physical cluster, attributes,
   dirty and global; else an invalid way; else a way with a parity error; else
   the PLRU victim. In the same write, every other way of the same virtual
-  cluster, ASID and VMID loses the new entry's pages; a way left with no page
-  is written invalid. The written way becomes most recently used.
+  cluster and VMID, whose ASID is the same or where either entry is global,
+  loses the new entry's pages; a way left with no page is written invalid.
+  The written way becomes most recently used.
 - FILL, 2 MB or 1 GB, with install set: compares the FA array and overwrites
-  a matching entry (same size, VA, ASID, VMID), else an invalid entry, else
-  the entry at the replacement pointer, which then advances.
+  the lowest entry that overlaps the new page (VMID, ASID as above, VA
+  compared above the larger of the two page sizes) and clears the other
+  overlapping entries; else it writes the lowest invalid entry, else the entry
+  at the replacement pointer, which then advances.
 - FILL with install clear writes nothing. Every FILL gives ``RSP_RESP``: the
   fault response when fault is set, else the translation from the beats.
 - INV_PAGE: reads the set; every way that matches VA cluster, VMID and (ASID
@@ -157,6 +195,42 @@ Operations:
   with an error writes it invalid.
 - FILL with inject set writes its new tag word (inject_data clear) or data
   word (set) with every parity bit inverted.
+
+Further rules of the bank, where the operations above leave a choice:
+
+- Results. ``rsp_tag`` and ``rsp_port`` are the request's, the first beat's
+  for a FILL, the SWEEP's for its ``RSP_DONE``, and zero for the
+  initialization sweep. ``rsp_entry`` is ``req_entry`` for LOOKUP and REPLAY
+  and zero otherwise. ``rsp_replay`` is 1 only for REPLAY. ``RSP_DONE`` has a
+  zero payload.
+- FILL install. A FILL installs when install is set, fault is clear, the size
+  is not ``SIZE_FAULT`` and ``cfg_enable`` is high. The response of a large
+  page is formed like an FA hit: PA[43:21] (``pa_cluster[28:6]``) with
+  VA[20:12], or PA[43:30] (``pa_cluster[28:15]``) with VA[29:12],
+  ``page_valid`` 8'hFF and offset j equal to j. The second beat's page valid
+  and offsets are not used for a large page, and inject has no effect on it.
+- Clearing duplicates. Both FILL rules also take in entries of another ASID
+  where either entry is global, and the large-page rule entries of another
+  size. A global entry beside a private one of the same page, or a 2 MB entry
+  inside a 1 GB one, would otherwise multi-hit on every later lookup, and every
+  refill would leave the pair in place.
+- SWEEP kinds. ASID: valid entries of the ASID and VMID that are not global.
+  VMID: valid entries of the VMID. All (and page, which the hub does not
+  send): every valid entry.
+- Parity. The data word is checked on a way whose tag matches under the
+  operation's rule: the lookup rule for LOOKUP, REPLAY and INV_PAGE, the
+  duplicate rule above for a FILL. A SWEEP reads the tag words only. A way
+  whose tag word fails is reported as a tag error only. Every way with an
+  error in a SWEEP, an INV_PAGE or an installing 4 KB FILL is written
+  invalid, unless the FILL writes its new entry there.
+- Error report. One report for each operation that reads: the lowest way with
+  a parity error (``ERR_TAG_PARITY`` or ``ERR_DATA_PARITY``), else a multiple
+  hit (``ERR_MULTI_HIT``) with ``err_way`` the lowest way that hit, or 0 when
+  only FA entries hit. The report is at the pins in the same cycle as the
+  result, or alone for a SWEEP set.
+- Writing a way invalid writes its tag word zero and leaves its data word.
+- ``cfg_enable`` and ``cfg_parity_en`` are registered at B0 and used by the
+  later stages without further alignment.
 
 SRAM words
 ~~~~~~~~~~
@@ -175,6 +249,21 @@ Parity is even over groups of the word: tag parity bit i covers payload bits
 7i+6:7i, data parity bit i covers payload bits 21i+20:21i. An all-zero word
 is an invalid entry with good parity. After reset the bank writes both words
 of every way of every set to zero before its first ``RSP_DONE``.
+
+The bits of the two words:
+
+===== ============================== ===== ==============================
+Tag   Field                          Data  Field
+===== ============================== ===== ==============================
+0     entry valid                    7:0   page valid, bit j for page j
+23:1  tag {VA[47:26], VA[17]}        31:8  offsets, page j in 3j+10:3j+8
+39:24 ASID                           60:32 PA[43:15]
+47:40 VMID                           63:61 parity, bit 61+i over 21i+20:21i (group 2 over 60:42)
+48    global
+54:49 attributes
+55    dirty
+63:56 parity, bit 56+i over 7i+6:7i
+===== ============================== ===== ==============================
 
 The FA array holds 16 entries in flops: valid, size (2 MB or 1 GB), VA[47:21],
 ASID, VMID, global, attributes, dirty and PA[43:21]. The PLRU state is a
