@@ -1,0 +1,5 @@
+# constraints, wire models and barred cells for a loaded design
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL* DFFASRHQNx1*}
