@@ -389,3 +389,49 @@ The APB3 slave holds CTRL and INJECT in ``apb_pclk``. The CTRL bits cross to
 toggle when a FILL has used it. Bank reports are counted in ``clk`` and
 copied to ``apb_pclk`` by a toggle handshake that repeats continuously, so a
 reset of either side alone loses nothing after release.
+
+Hub decisions
+~~~~~~~~~~~~~
+
+The RTL settles the points below, which the description above leaves open.
+
+Issue. The port stage computes the bank index from the request pins and
+registers it with the request. Besides the oldest entry for each bank, the
+ingress queue registers whether that entry is its port's second oldest. The
+queue registers still show an entry in the cycle after its grant, so a bank
+never grants the port that it granted in the previous cycle, and a port whose
+oldest entry holds a grant offers its second oldest entry as its oldest. A
+bank grants a port an entry that is not the port's oldest only if the port's
+oldest entry is not the sole oldest entry at a bank that takes a lookup in
+that cycle, because the port would accept that grant instead. A port accepts
+the grant of its oldest entry, else that of the lowest bank. A bank's round
+robin moves only when its grant is accepted.
+
+Retry room. A lookup holds room in its bank's retry queue from its issue
+until its result is a hit, or until its miss leaves the retry queue. A port
+request is granted while the room left is larger than the number of lookups
+in the bank's grant and request registers. A miss leaves its retry queue for
+a single staging register, where it waits for a free table entry.
+
+Miss table. A replay that misses is compared with the walking entries in the
+cycle after its result returns. A miss that matches an entry whose FILL issues
+in the same cycle becomes ready to replay at once. The replay candidate is the
+lowest ready entry. The not-to-install mark of an entry is cleared when it
+starts a new walk, because that walk begins after the invalidation. The
+install bit of a FILL is decided as its first beat issues.
+
+Large pages. The second FILL beat of a 2 MB page carries PA[43:21] and
+VA[20:15] in ``pa_cluster``, and that of a 1 GB page PA[43:30] and VA[29:15].
+``page_valid`` is all ones and offset j is j, so both beats read as the 4 KB
+cluster that holds the requested page.
+
+Control crossings. INJECT's arm crosses as a request level that ``clk``
+acknowledges by a level (a four-phase handshake), and ERR_CLEAR crosses the
+same way, because a pair of toggles loses its phase when one side alone is
+reset. A write to INJECT while an injection is pending is ignored, and so is a
+write to ERR_CLEAR while a clear is in progress. An arm that a FILL used just
+before ``rst_n`` and whose acknowledge had not yet reached ``apb_pclk`` arms
+once more after the reset. ERR_LAST keeps the lowest bank when several banks
+report in one cycle. ``apb_pslverr`` is high for every address other than the
+six register addresses. Read data is registered in each cycle of a transfer
+until ``apb_pready`` is high, so a setup phase held in reset reads correctly.
