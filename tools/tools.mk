@@ -53,3 +53,6 @@ $(BUILD)/$(1)/$(3)/stamp: $(4) $(5) $(6) flow/common/setup.tcl flow/common/timin
 	touch $$@
 $(BUILD)/$(1)/$(3)/$($(2)TOP).odb $(BUILD)/$(1)/$(3)/$($(2)TOP).def: $(BUILD)/$(1)/$(3)/stamp ;
 endef
+
+# equivalence of layout netlists
+include tools/equiv.mk
