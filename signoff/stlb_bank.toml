@@ -3,7 +3,8 @@ design = "designs/stlb_bank.json"
 
 [files]
 synth = "build/bank/synth/stlb_bank.v"
-def = "build/bank/place/stlb_bank.def"
+def = "build/bank/finish/stlb_bank.def"
+gds = "build/bank/finish/stlb_bank.gds"
 
 [[mode]]
 name = "func"
