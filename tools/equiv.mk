@@ -4,10 +4,19 @@
 # The chains are not in the RTL: scan_en is held at 0, and the scan outputs come off both the
 # reference and a copy of the netlist, where they stay as inner wires. eqcheck refuses paths through a symbolic link (build/ is one)
 # and inputs in its working folder, so it runs in the real folder with its inputs in in/.
+#
+# A level with hardened blocks compares them at their pins. The RTL ties their scan inputs to 0,
+# and in the netlist a chain feeds them, so the copy ties them to 0 as well: with scan_en at 0 a
+# block does not read them. A level with several clocks (P_CLOCKS) runs with control_rule off, so
+# glitches and crossings are not checked there.
 EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_CELL_LIBS = $(foreach vt,LVT SLVT,$(sort $(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
 EQUIV_SCAN_OUTPUT = scan_out
+EQUIV_SCAN_INPUT = scan_in
 EQUIV_WALL = 1800
+empty =
+space = $(empty) $(empty)
+comma = ,
 
 define equiv_scan
 	rm -rf $(BUILD)/$(1)/equiv
@@ -19,6 +28,8 @@ define equiv_scan
 	perl -0pe 's/,(\s*)$(EQUIV_SCAN_OUTPUT)\)/)/; s/(\(|,)\s*$(EQUIV_SCAN_OUTPUT),/$$1/; \
 	  s/\boutput(\s*\[[0-9:]+\])?\s*$(EQUIV_SCAN_OUTPUT);/wire$$1 $(EQUIV_SCAN_OUTPUT);/' \
 	  $(3) > $(BUILD)/$(1)/equiv/in/netlist.v
+	perl -0pi -e 's/\.$(EQUIV_SCAN_INPUT)\((\{[^}]*\}|[^()]*)\)/".$(EQUIV_SCAN_INPUT)(" . (($$1 =~ tr|,||) + 1) . "'"'"'b0)"/ge' \
+	  $(BUILD)/$(1)/equiv/in/netlist.v
 	! grep -Eq '^\s*output.*\b$(EQUIV_SCAN_OUTPUT)\b' $(BUILD)/$(1)/equiv/in/netlist.v
 	for lib in $(EQUIV_CELL_LIBS) $($(2)MACRO_LIBS); do \
 	  name=$$(basename $$lib .gz); \
@@ -34,7 +45,8 @@ define equiv_scan
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk']"; \
+	  echo "clock: [$(subst $(space),$(comma),$(foreach clock,$(or $($(2)CLOCKS),clk),'$(clock)'))]"; \
+	  $(if $(word 2,$($(2)CLOCKS)),echo "control_rule: off";) \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "report_json: 'report.json'"; \

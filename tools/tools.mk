@@ -6,6 +6,9 @@ EQUIV ?= eqcheck
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 
+# the router's own settings, sourced by layout scripts through LAYOUT_SETTINGS
+LAYOUT_SETTINGS = tools/layout_settings.tcl
+
 # A stage writes NAME.new and keeps the old file where the content is the same, so that the
 # stages after it start again only from the first one whose inputs really changed.
 keep_if_same = if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
@@ -56,3 +59,10 @@ endef
 
 # equivalence of layout netlists
 include tools/equiv.mk
+
+# project checks: the gate-level scan simulation builds in Verilator from cell models that Yosys
+# writes from the kit's Liberty, and the four-state run of the RTL is the simulator's own.
+# $(call four_state_run,TOP,SEED,THREADS,FILES) exits 1 on $error, $fatal or a failed assertion.
+VERILATOR ?= verilator
+YOSYS ?= yosys
+four_state_run = $(SIM) sim --top $(1) --seed $(2) --threads $(3) $(4)
