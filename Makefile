@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/bank.mk
 include flow/top.mk
 -include model/murphi/model.mk
+include flow/checks.mk
 
 .PHONY: all synth place function-bank function-top ci clean
 

@@ -21,22 +21,22 @@ top-level testbench (see Verification) or records under runs/.
      - high
      - With the miss table full, table-full misses replayed as lookups above FILL took every slot of one bank; the FILL never issued, no entry freed, and the block deadlocked.
      - No replay loop for table-full misses: they park in their bank's retry queue and take a freed entry in order. A port lookup is granted only while that queue has room for every lookup in flight. FILL ranks above replays and port lookups.
-     - Murphi message model (deadlock, progress); testbench run ``miss_storm``.
+     - Murphi message model (deadlock, progress); testbench run ``storm``.
    * - R2
      - high
      - A fill kept descriptors by frame and attributes only. A clean page joined a dirty one, so a later store hit without setting the dirty bit; mixed global bits let another ASID hit a private page.
      - A descriptor joins only with equal attributes, dirty and global. FILL overwrites only a way of the same virtual cluster, ASID, VMID, physical cluster, attributes, dirty and global, and clears the new pages in other ways of that virtual cluster.
-     - Testbench run ``fill_rules`` against the reference model.
+     - Testbench run ``fills`` against the reference model.
    * - R3
      - high
      - A tag match hit even with the requested page's valid bit clear, so a fragmented cluster or a page remapped after INV_PAGE faulted for ever.
      - A way hits only if its requested page is valid.
-     - Testbench run ``fill_rules`` (fragmented cluster), run ``invalidate`` (remap after INV_PAGE).
+     - Testbench run ``fills`` (fragmented cluster), run ``invalidate`` (remap after INV_PAGE).
    * - R4
      - high
      - Large-page fills were installed without a compare, so two FA entries matched and every later lookup multi-hit.
      - A large-page FILL compares the FA array and overwrites a match.
-     - Testbench run ``fill_rules`` (load then store to a clean 2 MB page; two clusters of one 2 MB page).
+     - Testbench run ``fills`` (load then store to a clean 2 MB page; two clusters of one 2 MB page).
    * - R5
      - medium
      - A replay for port 2 to bank 1 and a FILL for port 2 to bank 5 issued together, and one response was lost.
@@ -81,7 +81,7 @@ top-level testbench (see Verification) or records under runs/.
      - high
      - A neighbour descriptor with its valid bit clear but the same frame cluster and attributes was installed as valid, so a freed frame stayed reachable.
      - A neighbour joins only if its own valid bit is set.
-     - Testbench run ``fill_rules`` (invalid neighbours with matching frames and attributes).
+     - Testbench run ``fills`` (invalid neighbours with matching frames and attributes).
    * - R14
      - high
      - A lookup issued two cycles after an INV_PAGE read the set before the write and answered with the old translation after ``inv_done``.
@@ -96,4 +96,4 @@ top-level testbench (see Verification) or records under runs/.
      - medium
      - A walk that failed at a level above 1 GB could not be reported, and a 1 GB code would install a table pointer.
      - ``fill_size`` 3 is a failed walk: fault response, nothing installed (integration rule for the walker).
-     - Testbench run ``fill_rules`` (failed walk).
+     - Testbench run ``fills`` (failed walk).
