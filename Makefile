@@ -7,6 +7,7 @@ include flow/bank.mk
 include flow/top.mk
 -include model/murphi/model.mk
 include flow/checks.mk
+include flow/flat.mk
 
 .PHONY: all synth place function-bank function-top ci clean
 

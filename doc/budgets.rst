@@ -10,9 +10,11 @@ wire with repeaters in the channels and a bank register, all in one 909 ps
 cycle. The delays in the bank's constraints count from the mean clock arrival
 at the bank's registers.
 
-This is the first budget version, taken from wire estimates of the floorplan.
-The second version will be set once from flat timing with extracted
-parasitics over both levels.
+The first budget version was taken from wire estimates of the floorplan. The
+second version was set once from flat timing with extracted parasitics over
+both levels. The bank's layout was made with the first version, which its
+functional constraints still hold. The second version stands in its own
+constraint file beside them.
 
 Estimates
 ---------
@@ -35,8 +37,8 @@ register's clock pin. An output estimate is the delay from the bank pin to
 the hub register's D pin, plus that register's setup time (largest) or less
 its hold time (smallest).
 
-Budgets
--------
+First version
+-------------
 
 Each largest delay is the far estimate plus 150 ps, rounded up to 10 ps. The
 150 ps cover route detours at the pins and in the hub, coupling on the
@@ -67,3 +69,126 @@ joined to hub flops near the bank's pins.
 
 Every port has a driver of ``BUFx2_ASAP7_75t_L`` and every output a load of
 5 fF. In the ``shift`` mode (10 ns) every port has 0 and 4000 ps.
+
+Flat arrivals
+-------------
+
+The figures below come from ``make flat-timing``. Each level's routed
+database was extracted on its own with the kit's rules, the bank's finished
+layout and the top's finished layout with the bank as its abstract. The two
+netlists were linked flat, the bank's parasitics were read once for each
+instance, and the top's constraints were read after the clock tree with
+clocks propagated. The functional mode was timed at SS and at FF, each in a
+session of its own.
+
+A figure is what the bank's constraints would need to give for that pin in
+that instance, counted as they count. An input figure is the arrival at the
+cells behind the pin, less the mean clock arrival at the instance's
+registers. An output figure is the delay from the pin to the D pin of the
+capturing register plus its setup time (less its hold time), plus the offset
+of that register's clock from the same mean. The mean is taken over late
+arrivals for the largest figures and over early arrivals for the smallest,
+because a delay given from a reference pin counts from its late arrival on
+late paths and from its early arrival on early paths. The largest figures are
+the latest arrivals at SS, and the smallest the earliest at FF. Instances 0 to
+3 are W4 to W1, and 4 to 7 are E1 to E4.
+
+Largest figures at SS, in ps:
+
+============ ===== ===== ===== ===== ===== ===== ===== ===== ========================
+Port group   W4    W3    W2    W1    E1    E2    E3    E4    Worst pin
+============ ===== ===== ===== ===== ===== ===== ===== ===== ========================
+``req_*``    512   470   324   149   251   458   515   461   E3 ``req_asid[11]``
+``cfg_*``    67    73    111   194   286   335   390   403   E4 ``cfg_enable``
+``rst_n``    358   325   238   227   215   332   351   417   E4 ``rst_n``
+``scan_in``  544   579   588   173   77    198   101   98    W2 ``scan_in[1]``
+``rsp_*``    557   464   386   256   240   387   398   545   W4 ``rsp_frame[5]``
+``err_*``    201   261   190   462   484   591   563   585   E2 ``err_valid``
+``scan_out`` 236   106   205   234   272   245   203   302   E4 ``scan_out[0]``
+============ ===== ===== ===== ===== ===== ===== ===== ===== ========================
+
+Smallest figures at FF, in ps:
+
+============ ===== ===== ===== ===== ===== ===== ===== ===== ========================
+Port group   W4    W3    W2    W1    E1    E2    E3    E4    Worst pin
+============ ===== ===== ===== ===== ===== ===== ===== ===== ========================
+``req_*``    18    24    18    20    42    97    85    93    W2 ``req_op[2]``
+``cfg_*``    20    32    55    118   167   200   218   231   W4 ``cfg_enable``
+``rst_n``    189   172   126   109   98    163   176   208   E1 ``rst_n``
+``scan_in``  38    58    67    82    24    76    35    42    E1 ``scan_in[0]``
+``rsp_*``    168   101   79    59    52    85    72    83    E1 ``rsp_offsets[3]``
+``err_*``    69    98    90    50    117   149   222   240   W1 ``err_code[0]``
+``scan_out`` 126   61    66    96    89    70    68    100   W3 ``scan_out[0]``
+============ ===== ===== ===== ===== ===== ===== ===== ===== ========================
+
+The figures do not follow the distance from the hub alone. The hub places
+some of its bank request registers beside the bank that they serve (the
+earliest ``req_*`` path into W2 has one inverter between the register and
+the pin), so part of the transport lies ahead of the register. ``cfg_*`` is
+driven from the control synchronizers of the APB slave at the west end, so
+its figures rise towards E4. The ``scan_in`` figures of W4, W3 and W2 belong
+to chains that enter the bank straight from the top's ``scan_in`` ports, so
+they carry the top's own 450 ps input budget.
+
+``scan_en`` has no figure. The top holds it constant by case analysis in
+every mode and gives its port no delay. Its delay from the top's port to the
+bank pin was measured apart, with the port at 0 ps, and is 214 to 252 ps
+(FF) and 403 to 480 ps (SS) at W4 to W2, but 608 to 1,100 ps (FF) and 1,181
+to 2,143 ps (SS) at W1 and the east banks. It does not bound a functional
+path, since the enable is static while the chains shift and while the block
+runs.
+
+Second version
+--------------
+
+Each largest delay is the largest flat figure of its group over the eight
+instances plus 50 ps, rounded up to 10 ps. Each smallest delay is the
+smallest flat figure less 20 ps, rounded down to 10 ps. The flat figures
+already hold the routed wires of both levels and the clock skew between them,
+so the 120 ps skew allowance of the first version is not needed again. The
+margins cover changes of the top's routing, repair and clock tree before its
+sign-off, and the coupling that neither level times. Between two routes of
+the top, the largest figure of a group moved by up to 34 ps and the smallest
+by up to 21 ps. A wider margin below the smallest figures would ask for more
+hold delay at the bank's inputs, whose hold slack at FF is 16.9 ps under
+the first version.
+
+============ ========= ================ =============== ============== ==============
+Port group   Direction Flat figures     Second version  First version  Constraint
+                       (min, FF / max,  (min / max)     (min / max)    line
+                       SS)
+============ ========= ================ =============== ============== ==============
+``req_*``    in        18 / 515 ps      -10 / 570 ps    0 / 450 ps     -10 / 570 ps
+``cfg_*``    in        20 / 403 ps      0 / 460 ps      0 / 450 ps     -10 / 570 ps
+``rst_n``    in        98 / 417 ps      70 / 470 ps     0 / 450 ps     -10 / 570 ps
+``scan_in``  in        24 / 588 ps      0 / 640 ps      0 / 450 ps     0 / 640 ps
+``scan_en``  in        none             0 / 450 ps      0 / 450 ps     0 / 640 ps
+``rsp_*``    out       52 / 557 ps      30 / 610 ps     0 / 410 ps     20 / 650 ps
+``err_*``    out       50 / 591 ps      20 / 650 ps     0 / 410 ps     20 / 650 ps
+``scan_out`` out       61 / 302 ps      40 / 360 ps     0 / 410 ps     40 / 360 ps
+============ ========= ================ =============== ============== ==============
+
+``scan_en`` keeps its first version, having no flat figure. The bank's
+functional constraints give one line to ``req_*``, ``cfg_*`` and ``rst_n``,
+one to ``rsp_*`` and ``err_*`` and one to ``scan_en`` and ``scan_in``, and the
+second version's file changes only their numbers, so each line takes the
+widest budget of its groups (last column).
+
+With these budgets the bank keeps 309 ps from an input pin to the D pin of
+its B0 register (909 ps less 30 ps and 570 ps), and 229 ps from its clock to
+an output pin. Timed alone on its extracted wires under each version, the
+routed bank gives the following slack (ps).
+
+=============== ========== ========= ============ ===========
+Constraints     Setup, SS  Hold, FF  Inputs, SS   Outputs, SS
+=============== ========== ========= ============ ===========
+First version   121.1      8.6       121.1        271.0
+Second version  -68.9      6.9       -68.9        31.0
+=============== ========== ========= ============ ===========
+
+The miss is ``scan_en`` alone, on the test enables of the clock gates
+(``u_gate_b1_fields``, ``u_gate_b2`` and ``u_result.u_gate_result``), which
+the second version holds to 640 ps only because ``scan_en`` shares its line
+with ``scan_in``. With ``scan_en`` on a line of its own at 450 ps, the routed
+bank meets the second version with 31.0 ps of setup at SS and 6.9 ps of hold
+at FF.

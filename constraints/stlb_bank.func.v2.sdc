@@ -1,0 +1,39 @@
+# port budgets, second version, set from flat timing over both levels with extracted parasitics
+# clock
+create_clock -name clk -period 909 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAM model has a typical view only, so its own delays take 10%
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# drivers and loads at the pins
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# requests, enables and reset from the hub registers
+set hub_inputs [get_ports {req_* cfg_* rst_n}]
+set_input_delay {*}$outside -max 570 $hub_inputs
+set_input_delay {*}$outside -min -10 $hub_inputs
+
+# results and parity reports to the hub registers
+set hub_outputs [get_ports {rsp_* err_*}]
+set_output_delay {*}$outside -max 650 $hub_outputs
+set_output_delay {*}$outside -min 20 $hub_outputs
+
+# scan, left free in this mode so that shift paths are timed and repaired for hold
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max 640 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 360 [get_ports scan_out*]
+set_output_delay {*}$outside -min 40 [get_ports scan_out*]
