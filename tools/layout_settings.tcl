@@ -11,3 +11,10 @@ set_signoff_parts -noise_cures 0
 proc route_nets_on_layers {layers nets} {
   set_net_routing -layers $layers {*}$nets
 }
+
+# Timing repair on extracted wires after detailed routing: laypnr repairs, routes and extracts again,
+# and undoes the rounds that lose.
+proc repair_on_routed_wires {rules hold_margin} {
+  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules -for_timing] \
+    -repair_args {-skip_pin_swap}
+}
