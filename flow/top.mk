@@ -13,13 +13,15 @@ TOP_BANK_LIB = $(TOP_BANK_VIEWS)/stlb_bank_SS.lib
 TOP_MACRO_LEFS = $(TOP_BANK_LEF)
 TOP_MACRO_LIBS = $(TOP_BANK_LIB)
 TOP_BLACKBOXES = stlb_bank
+TOP_CLOCKS = clk apb_pclk
 
 # instance names, with or without escaped brackets: bank index, port stages and the clk reset synchronizer
 TOP_BANK_PATTERN = ^g_bank\\?\[([0-7])\\?\]\.u_bank
 TOP_PORT_STAGE_PATTERN = g_port\\?\[([0-7])\\?\]\.u_port_stage
 TOP_RESET_SYNC_PATTERN = ^u_hub\.u_reset_sync\.
 TOP_ENV = BANK_PATTERN='$(TOP_BANK_PATTERN)' PORT_STAGE_PATTERN='$(TOP_PORT_STAGE_PATTERN)' \
-	RESET_SYNC_PATTERN='$(TOP_RESET_SYNC_PATTERN)'
+	RESET_SYNC_PATTERN='$(TOP_RESET_SYNC_PATTERN)' BANK_VIEWS=$(TOP_BANK_VIEWS) \
+	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) BANK_RANGES=$(TOP_BANK_RANGES)
 
 TOP = $(BUILD)/top
 TOP_FLOORPLAN_TCL = flow/top/geometry.tcl flow/top/pins.tcl flow/top/pdn.tcl \
@@ -29,11 +31,23 @@ $(eval $(call synth_stage,top,TOP_))
 $(eval $(call pnr_stage,top,TOP_,floorplan,flow/top/floorplan.tcl,$(TOP)/synth/$(TOP_TOP).v,$(TOP_FLOORPLAN_TCL)))
 $(eval $(call pnr_stage,top,TOP_,place,flow/top/place.tcl,$(TOP)/floorplan/$(TOP_TOP).odb,flow/top/geometry.tcl flow/top/pins.tcl flow/top/scan_stitch.tcl flow/top/reports.tcl))
 
-.PHONY: top-synth top-floorplan top-place top-picture top-groute top-early top-check
+# clock tree, routing and fill at SS and FF, with the bank's view of each corner
+TOP_BANK_RANGES = $(TOP)/clock_check/bank_ranges.txt
+TOP_CORNER_INPUTS = flow/top/corners.tcl flow/top/stage_reports.tcl $(TOP_BANK_VIEWS)/stlb_bank_FF.lib
+$(eval $(call pnr_stage,top,TOP_,cts,flow/top/cts.tcl,$(TOP)/place/$(TOP_TOP).odb,$(TOP_CORNER_INPUTS) $(LAYOUT_SETTINGS) flow/top/geometry.tcl \
+	flow/top/clock_trunk.tcl $(TOP_BANK_RANGES)))
+$(eval $(call pnr_stage,top,TOP_,route,flow/top/route.tcl,$(TOP)/cts/$(TOP_TOP).odb,$(TOP_CORNER_INPUTS) $(LAYOUT_SETTINGS)))
+$(eval $(call pnr_stage,top,TOP_,finish,flow/top/finish.tcl,$(TOP)/route/$(TOP_TOP).odb,$(TOP_CORNER_INPUTS)))
+
+.PHONY: top-synth top-floorplan top-place top-picture top-groute top-early top-check top-netlist top-equiv \
+	top-cts top-route top-gds
 
 top-synth: $(TOP)/synth/$(TOP_TOP).v
 top-floorplan: $(TOP)/floorplan/$(TOP_TOP).def
 top-place: $(TOP)/place/$(TOP_TOP).def
+top-cts: $(TOP)/cts/$(TOP_TOP).def
+top-route: $(TOP)/route/$(TOP_TOP).def
+top-gds: $(TOP)/finish/$(TOP_TOP).gds
 top-picture: $(TOP)/place/$(TOP_TOP).png
 
 $(TOP)/place/$(TOP_TOP).png: $(TOP)/place/$(TOP_TOP).def flow/top/picture.tcl
@@ -58,3 +72,59 @@ top-check: $(TOP)/floorplan/$(TOP_TOP).def $(TOP)/place/$(TOP_TOP).def
 	    TOP_LAYER=$(TOP_TOP_LAYER) SCAN_CHAINS=$(TOP_SCAN_CHAINS) PORT_STAGE_PATTERN='$(TOP_PORT_STAGE_PATTERN)' \
 	    $(OPENROAD) -no_init -exit flow/check_floorplan_top.tcl || exit 1; \
 	done
+
+# netlist of a layout stage, without taps and fillers
+$(TOP)/%/$(TOP_TOP).v: $(TOP)/%/$(TOP_TOP).odb flow/top/netlist.tcl
+	THREADS=$(THREADS) MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" STAGE_IN=$(basename $<) \
+	  NETLIST_OUT=$@.new $(PNR) -exit flow/top/netlist.tcl > $(@D)/netlist.log 2>&1 \
+	  || (tail -n 20 $(@D)/netlist.log; exit 1)
+	$(call keep_if_same,$@)
+	touch $@
+
+# the last netlist of the flow, routed once the route stage has run
+TOP_NETLIST_STAGE ?= $(lastword place $(foreach stage,cts route finish,$(if $(wildcard $(TOP)/$(stage)/stamp),$(stage))))
+TOP_NETLIST = $(TOP)/$(TOP_NETLIST_STAGE)/$(TOP_TOP).v
+top-netlist: $(TOP_NETLIST)
+
+# the last netlist against the RTL, banks compared at their pins and scan held off
+top-equiv: $(TOP_NETLIST) $(TOP)/synth/$(TOP_TOP).v
+	$(call equiv_scan,top,TOP_,$(TOP_NETLIST))
+
+# clock insertion and skew through both levels on the routed layout: the bank's own ranges from
+# its routed database, added at each bank's clk pin to the top's arrivals, at SS and FF. The clock
+# trunk is balanced against the same ranges.
+CLOCK_INSERTION_LIMIT ?= 650
+CLOCK_SKEW_LIMIT ?= 120
+TOP_CLOCK_STAGE ?= $(if $(wildcard $(TOP)/finish/stamp),finish,route)
+TOP_CLOCK_CHECK = $(TOP)/clock_check
+.PHONY: top-clock-check
+
+$(TOP_BANK_RANGES): $(BANK)/finish/$(BANK_TOP).odb flow/check_clock_tree.tcl $(BANK_SDC)
+	mkdir -p $(@D)
+	THREADS=$(THREADS) MACRO_LEFS="$(BANK_MACRO_LEFS)" MACRO_LIBS="$(BANK_MACRO_LIBS)" SDC=$(BANK_SDC) \
+	  CHECK_LEVEL=block CHECK_DB=$(BANK)/finish/$(BANK_TOP).odb CHECK_FIGURES=$@.new \
+	  $(PNR) -exit flow/check_clock_tree.tcl > $(@D)/bank.log 2>&1 || (tail -n 20 $(@D)/bank.log; exit 1)
+	$(call keep_if_same,$@)
+	touch $@
+
+top-clock-check: $(TOP)/$(TOP_CLOCK_STAGE)/$(TOP_TOP).odb $(TOP_BANK_RANGES) flow/check_clock_tree.tcl
+	THREADS=$(THREADS) MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_BANK_VIEWS)/$(BANK_TOP)_%CORNER%.lib" \
+	  SDC=$(TOP_SDC) CHECK_LEVEL=top CHECK_DB=$(TOP)/$(TOP_CLOCK_STAGE)/$(TOP_TOP).odb CHECK_BLOCK=$(BANK_TOP) \
+	  CHECK_FIGURES=$(TOP_BANK_RANGES) CHECK_REPORT=$(TOP_CLOCK_CHECK)/clock_tree.rpt \
+	  CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	  $(PNR) -exit flow/check_clock_tree.tcl > $(TOP_CLOCK_CHECK)/top.log 2>&1; \
+	  status=$$?; cat $(TOP_CLOCK_CHECK)/clock_tree.rpt 2>/dev/null || tail -n 20 $(TOP_CLOCK_CHECK)/top.log; exit $$status
+
+# GDS: the finished DEF streamed with the cells' layouts and the bank's own GDS, as the bank's is
+$(TOP)/finish/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+	mkdir -p $(@D)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(BANK_TECH_LEF) $(BANK_CELL_LEFS) $(TOP_MACRO_LEFS) --reference-dir $(@D)
+
+TOP_GDS_INPUTS = $(BANK_CELL_GDS) $(BANK)/finish/$(BANK_TOP).gds
+$(TOP)/finish/$(TOP_TOP).gds: $(TOP)/finish/$(TOP_TOP).def $(TOP)/finish/klayout.lyt $(TOP_GDS_INPUTS)
+	GDS_ALLOW_EMPTY='$(BANK_GDS_EMPTY)' $(KLAYOUT) -zz -rd design_name=$(TOP_TOP) -rd in_def=$< \
+	  -rd in_files="$(TOP_GDS_INPUTS)" -rd seal_file="" -rd out_file=$(TOP)/finish/$(TOP_TOP).new.gds \
+	  -rd tech_file=$(TOP)/finish/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/finish/gds.log 2>&1 || (tail -n 20 $(TOP)/finish/gds.log; exit 1)
+	mv -f $(TOP)/finish/$(TOP_TOP).new.gds $@

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/top/synth/stlb.v"
-def = "build/top/place/stlb.def"
+def = "build/top/finish/stlb.def"
+gds = "build/top/finish/stlb.gds"
 
 [[mode]]
 name = "func"
@@ -20,6 +21,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "stlb_bank"
 lef = "build/bank/views/stlb_bank.lef"
+gds = "build/bank/finish/stlb_bank.gds"
 lib = { slow = "build/bank/views/stlb_bank_SS.lib", fast = "build/bank/views/stlb_bank_FF.lib", typical = "build/bank/views/stlb_bank_TT.lib" }
 
 [[inserted]]

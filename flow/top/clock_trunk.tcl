@@ -1,0 +1,153 @@
+# Bank clock trunk. The tree builder takes a bank's clk pin for a plain sink and does not see the
+# latency inside it, so the banks get a trunk of their own from the clk port: a root buffer beside
+# the pin, then one buffer in each channel along the middle of the die, west and east, which drives
+# the next channel and the bank whose pin lies on its channel. Its nets are twice as wide and apart,
+# which shortens each hop. The trunk and the register tree are then balanced by measurement at SS,
+# so that the middle of each bank's own insertion, as measured on the bank's routed layout, meets
+# the middle of the top's register arrivals. Nearer banks get delay buffers at the pin.
+source flow/top/geometry.tcl
+set db [ord::get_db]
+proc um {value} { ord::microns_to_dbu $value }
+
+set trunk_cell BUFx12f_ASAP7_75t_L
+set delay_cell BUFx4_ASAP7_75t_L
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+
+# buffer placed at x y um, from net in to a new net
+proc trunk_buffer {name master x y in} {
+  global block
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus PLACED
+  set out [odb::dbNet_create $block ${name}_net]
+  $out setSigType CLOCK
+  [$inst findITerm A] connect $in
+  [$inst findITerm Y] connect $out
+  return $out
+}
+
+# banks by pin, west to east; bank k's pin lies on channel k
+set bank_pins {}
+foreach box $bank_boxes {
+  lappend bank_pins [[$block findInst [lindex $box 2]] findITerm clk]
+}
+set pin_x [ord::dbu_to_microns [expr {([[$clock_port getBBox] xMin] + [[$clock_port getBBox] xMax]) / 2}]]
+set trunk_y [ord::dbu_to_microns [lindex [[lindex $bank_pins 0] getAvgXY] 2]]
+
+# root beside the pin, then outward from the hub's channels, one hop a channel
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+set master [$db findMaster $trunk_cell]
+set root_net [trunk_buffer clk_trunk_root $master $pin_x [expr {$core_low + 1.0}] $clock_net]
+assign_ndr -ndr clock_trunk -net [$root_net getName]
+set trunk_nets [list [$root_net getName]]
+foreach side {west east} order {{3 2 1 0} {4 5 6 7}} {
+  set in $root_net
+  foreach k $order {
+    lassign [lindex $channels $k] x0 x1
+    set in [trunk_buffer clk_trunk_$k $master [expr {($x0 + $x1) / 2}] $trunk_y $in]
+    assign_ndr -ndr clock_trunk -net [$in getName]
+    lappend trunk_nets [$in getName]
+    [lindex $bank_pins $k] connect $in
+  }
+}
+route_nets_on_layers M6-M7 $trunk_nets
+global_connect
+detailed_placement
+
+set_propagated_clock [all_clocks]
+
+# the bank's own late arrivals at SS from its routed layout, first and last over its registers and
+# SRAMs, as the clock tree check measures them
+set inside_first {}
+set inside_last {}
+set file [open $::env(BANK_RANGES)]
+while {[gets $file line] >= 0} {
+  lassign $line corner clock kind count first last
+  if {$corner ne "SS"} continue
+  lappend inside_first $first
+  lappend inside_last $last
+}
+close $file
+set inside_first [tcl::mathfunc::min {*}$inside_first]
+set inside_last [tcl::mathfunc::max {*}$inside_last]
+
+# late arrival at SS of a clock pin of clk
+proc clock_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene SS -digits 2 $pin]
+  if {![regexp {\(clk \^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late]} { return "" }
+  return $late
+}
+
+# the top's register arrivals, and each bank's first, middle and last arrival inside
+proc trunk_measure {} {
+  global bank_pins inside_first inside_last
+  estimate_parasitics -placement
+  set times {}
+  foreach pin [all_registers -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master eq "stlb_bank" || [string match ICG* $master]} continue
+    set late [clock_arrival $pin]
+    if {$late ne ""} { lappend times $late }
+  }
+  set times [lsort -real $times]
+  set banks {}
+  foreach iterm $bank_pins {
+    set arrival [clock_arrival [get_pins [[$iterm getInst] getName]/clk]]
+    lappend banks [list [expr {$arrival + $inside_first}] [expr {$arrival + ($inside_first + $inside_last) / 2}] \
+      [expr {$arrival + $inside_last}]]
+  }
+  list [lindex $times 0] [lindex $times end] [expr {([lindex $times 0] + [lindex $times end]) / 2}] $banks
+}
+
+# The register tree starts later only while the latest bank ends too far past the first register.
+# Each delay there adds to every port's budget through the mean clock arrival, so it is kept for a
+# span over the goal, which holds back 40 of the 120 ps for routing and the fast corner.
+set span_goal 80.0
+set step_limit 12
+lassign [trunk_measure] first last middle banks
+puts [format "clock trunk: registers %.1f to %.1f ps, bank middles %s ps" $first $last \
+  [join [lmap bank $banks { format %.1f [lindex $bank 1] }] " "]]
+set register_root [lsearch -all -inline -not -exact \
+  [lmap iterm [$clock_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] \
+  [[$block findInst clk_trunk_root] findITerm A]]
+set register_loads [lmap iterm $register_root { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+set steps 0
+while {[tcl::mathfunc::max {*}[lmap bank $banks { lindex $bank 2 }]] - $first > $span_goal && $steps < $step_limit} {
+  insert_buffer -buffer_cell $delay_cell -load_pins $register_loads -buffer_name clk_register_delay \
+    -net_name clk_register_delay_net -location [list $pin_x [expr {$core_low + 3.0}]]
+  lassign [trunk_measure] first last middle banks
+  incr steps
+}
+puts [format "clock trunk: %d delay buffers ahead of the register tree, registers %.1f to %.1f ps" $steps $first $last]
+
+# then each bank waits, one delay buffer at its pin at a time, for the register middle or the
+# latest bank, whichever comes later. A buffer that would take it past that comes out again, since
+# padded branches came out slower once routed than on these estimates.
+set target [tcl::mathfunc::max $middle {*}[lmap bank $banks { lindex $bank 1 }]]
+foreach pin $bank_pins k {0 1 2 3 4 5 6 7} {
+  set steps 0
+  set name [[$pin getInst] getName]/clk
+  lassign [$pin getAvgXY] found x y
+  while {[lindex $banks $k 1] < $target && $steps < $step_limit} {
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] -buffer_name clk_bank_delay_$k \
+      -net_name clk_bank_delay_net_$k -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    lassign [trunk_measure] first last middle banks
+    if {[lindex $banks $k 1] > $target + 2.0} {
+      set buffer [[[$pin getNet] getFirstOutput] getInst]
+      set feed [[$buffer findITerm A] getNet]
+      set spare [$pin getNet]
+      $pin disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $spare
+      $pin connect $feed
+      lassign [trunk_measure] first last middle banks
+      break
+    }
+    incr steps
+  }
+  puts [format "clock trunk: bank %d, %d delay buffers, %.1f to %.1f ps, middle %.1f against %.1f" $k $steps \
+    [lindex $banks $k 0] [lindex $banks $k 2] [lindex $banks $k 1] $target]
+}
+global_connect
+detailed_placement
