@@ -46,12 +46,17 @@ set_input_delay {*}$clk_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$clk_outside -max 450 [get_ports scan_out*]
 set_output_delay {*}$clk_outside -min 0 [get_ports scan_out*]
 
-# clk reset
-set_input_delay {*}$clk_outside -max 450 [get_ports rst_n]
-set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
+# Chain 0 starts on an apb_pclk register, whose scan input is never captured while scan_en is low.
+# The crossing bound below would otherwise time it from the port with the whole clk insertion added.
+set_false_path -from [get_ports scan_in*] -to [get_clocks apb_pclk]
 
-# rst_n is asserted and released asynchronously and only reaches the reset synchronizer, so it
-# keeps a bound of one period to the synchronizer flops and has no removal check
+# clk reset
+# rst_n is asserted and released asynchronously and only reaches the reset synchronizers of the hub
+# and the port stages, so it keeps a bound of one period to their flops and has no removal check.
+# Its delay counts from the clock edge itself, because the bound ignores clock latency, and a
+# reference pin would put the tree's whole insertion back into it.
+set_input_delay -clock clk -max 450 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
@@ -64,11 +69,10 @@ set_output_delay {*}$apb_outside -max 2000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # apb reset
-set_input_delay {*}$apb_outside -max 2000 [get_ports apb_presetn]
-set_input_delay {*}$apb_outside -min 0 [get_ports apb_presetn]
-
 # apb_presetn is asserted and released asynchronously through its own synchronizer, so it keeps
-# a bound of one apb_pclk period and has no removal check
+# a bound of one apb_pclk period and has no removal check, counted from the clock edge as for rst_n
+set_input_delay -clock apb_pclk -max 2000 [get_ports apb_presetn]
+set_input_delay -clock apb_pclk -min 0 [get_ports apb_presetn]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports apb_presetn]
 set_false_path -hold -from [get_ports apb_presetn]
 

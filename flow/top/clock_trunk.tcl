@@ -3,8 +3,8 @@
 # the pin, then one buffer in each channel along the middle of the die, west and east, which drives
 # the next channel and the bank whose pin lies on its channel. Its nets are twice as wide and apart,
 # which shortens each hop. The trunk and the register tree are then balanced by measurement at SS,
-# so that the middle of each bank's own insertion, as measured on the bank's routed layout, meets
-# the middle of the top's register arrivals. Nearer banks get delay buffers at the pin.
+# so that the middle of each bank's own register arrivals, as measured on the bank's routed layout, meets
+# mean of the top's register arrivals. Nearer banks get delay buffers at the pin.
 source flow/top/geometry.tcl
 set db [ord::get_db]
 proc um {value} { ord::microns_to_dbu $value }
@@ -58,7 +58,7 @@ detailed_placement
 set_propagated_clock [all_clocks]
 
 # the bank's own late arrivals at SS from its routed layout, first and last over its registers and
-# SRAMs, as the clock tree check measures them
+# SRAMs, as the clock tree check measures them, and the middle of its registers alone
 set inside_first {}
 set inside_last {}
 set file [open $::env(BANK_RANGES)]
@@ -67,21 +67,23 @@ while {[gets $file line] >= 0} {
   if {$corner ne "SS"} continue
   lappend inside_first $first
   lappend inside_last $last
+  if {$kind eq "register"} { set inside_registers [expr {($first + $last) / 2}] }
 }
 close $file
 set inside_first [tcl::mathfunc::min {*}$inside_first]
 set inside_last [tcl::mathfunc::max {*}$inside_last]
 
-# late arrival at SS of a clock pin of clk
-proc clock_arrival {pin} {
+# late arrival at SS of a clock pin of a clock
+proc clock_arrival {pin {clock clk}} {
   with_output_to_variable text [list report_arrival -scene SS -digits 2 $pin]
-  if {![regexp {\(clk \^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late]} { return "" }
+  if {![regexp "\\($clock \\^\\) r (\[0-9.-\]+):(\[0-9.-\]+)" $text -> early late]} { return "" }
   return $late
 }
 
-# the top's register arrivals, and each bank's first, middle and last arrival inside
+# the top's first and last register arrival and their mean, and each bank's first arrival, the
+# middle of its registers and its last arrival inside
 proc trunk_measure {} {
-  global bank_pins inside_first inside_last
+  global bank_pins inside_first inside_last inside_registers
   estimate_parasitics -placement
   set times {}
   foreach pin [all_registers -clock_pins] {
@@ -94,37 +96,36 @@ proc trunk_measure {} {
   set banks {}
   foreach iterm $bank_pins {
     set arrival [clock_arrival [get_pins [[$iterm getInst] getName]/clk]]
-    lappend banks [list [expr {$arrival + $inside_first}] [expr {$arrival + ($inside_first + $inside_last) / 2}] \
+    lappend banks [list [expr {$arrival + $inside_first}] [expr {$arrival + $inside_registers}] \
       [expr {$arrival + $inside_last}]]
   }
-  list [lindex $times 0] [lindex $times end] [expr {([lindex $times 0] + [lindex $times end]) / 2}] $banks
+  list [lindex $times 0] [lindex $times end] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $banks
 }
 
-# The register tree starts later only while the latest bank ends too far past the first register.
-# Each delay there adds to every port's budget through the mean clock arrival, so it is kept for a
-# span over the goal, which holds back 40 of the 120 ps for routing and the fast corner.
-set span_goal 80.0
+# Port budgets count from the mean clock arrival over every register, the banks' included in flat
+# timing. The banks' registers must therefore arrive at the mean of the top's own, and the register
+# tree starts later while the latest bank, undelayed, is still past that mean.
 set step_limit 12
-lassign [trunk_measure] first last middle banks
-puts [format "clock trunk: registers %.1f to %.1f ps, bank middles %s ps" $first $last \
-  [join [lmap bank $banks { format %.1f [lindex $bank 1] }] " "]]
+lassign [trunk_measure] first last mean banks
+puts [format "clock trunk: registers %.1f to %.1f ps, mean %.1f ps, bank register middles %s ps" $first $last \
+  $mean [join [lmap bank $banks { format %.1f [lindex $bank 1] }] " "]]
 set register_root [lsearch -all -inline -not -exact \
   [lmap iterm [$clock_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] \
   [[$block findInst clk_trunk_root] findITerm A]]
 set register_loads [lmap iterm $register_root { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
 set steps 0
-while {[tcl::mathfunc::max {*}[lmap bank $banks { lindex $bank 2 }]] - $first > $span_goal && $steps < $step_limit} {
+while {[tcl::mathfunc::max {*}[lmap bank $banks { lindex $bank 1 }]] > $mean + 4.0 && $steps < $step_limit} {
   insert_buffer -buffer_cell $delay_cell -load_pins $register_loads -buffer_name clk_register_delay \
     -net_name clk_register_delay_net -location [list $pin_x [expr {$core_low + 3.0}]]
-  lassign [trunk_measure] first last middle banks
+  lassign [trunk_measure] first last mean banks
   incr steps
 }
-puts [format "clock trunk: %d delay buffers ahead of the register tree, registers %.1f to %.1f ps" $steps $first $last]
+puts [format "clock trunk: %d delay buffers ahead of the register tree, registers %.1f to %.1f ps, mean %.1f ps" \
+  $steps $first $last $mean]
 
-# then each bank waits, one delay buffer at its pin at a time, for the register middle or the
-# latest bank, whichever comes later. A buffer that would take it past that comes out again, since
+# then each bank waits, one delay buffer at its pin at a time, for the top's register mean. A buffer that would take it past that comes out again, since
 # padded branches came out slower once routed than on these estimates.
-set target [tcl::mathfunc::max $middle {*}[lmap bank $banks { lindex $bank 1 }]]
+set target $mean
 foreach pin $bank_pins k {0 1 2 3 4 5 6 7} {
   set steps 0
   set name [[$pin getInst] getName]/clk
@@ -132,7 +133,7 @@ foreach pin $bank_pins k {0 1 2 3 4 5 6 7} {
   while {[lindex $banks $k 1] < $target && $steps < $step_limit} {
     insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] -buffer_name clk_bank_delay_$k \
       -net_name clk_bank_delay_net_$k -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    lassign [trunk_measure] first last middle banks
+    lassign [trunk_measure] first last mean banks
     if {[lindex $banks $k 1] > $target + 2.0} {
       set buffer [[[$pin getNet] getFirstOutput] getInst]
       set feed [[$buffer findITerm A] getNet]
@@ -141,13 +142,44 @@ foreach pin $bank_pins k {0 1 2 3 4 5 6 7} {
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $spare
       $pin connect $feed
-      lassign [trunk_measure] first last middle banks
+      lassign [trunk_measure] first last mean banks
       break
     }
     incr steps
   }
-  puts [format "clock trunk: bank %d, %d delay buffers, %.1f to %.1f ps, middle %.1f against %.1f" $k $steps \
+  puts [format "clock trunk: bank %d, %d delay buffers, %.1f to %.1f ps, registers %.1f against %.1f" $k $steps \
     [lindex $banks $k 0] [lindex $banks $k 2] [lindex $banks $k 1] $target]
 }
+
+# In shift mode both clocks come from the one shift clock, and the crossings between them are timed
+# as synchronous. apb_pclk's tree alone is about 240 ps shorter than clk's, so it starts later by
+# delay buffers at its root until its registers meet the mean of clk's.
+set apb_port [$block findBTerm apb_pclk]
+set apb_net [$apb_port getNet]
+set apb_x [ord::dbu_to_microns [expr {([[$apb_port getBBox] xMin] + [[$apb_port getBBox] xMax]) / 2}]]
+set apb_y [ord::dbu_to_microns [expr {([[$apb_port getBBox] yMin] + [[$apb_port getBBox] yMax]) / 2}]]
+set apb_pins [lmap pin [all_registers -clock_pins] {
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  if {[clock_arrival $pin apb_pclk] eq ""} continue
+  set pin
+}]
+proc apb_mean {} {
+  global apb_pins
+  estimate_parasitics -placement
+  set times [lmap pin $apb_pins { clock_arrival $pin apb_pclk }]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+set apb_arrival [apb_mean]
+set apb_start $apb_arrival
+set steps 0
+while {$apb_arrival < $mean - 8.0 && $steps < 24} {
+  set apb_loads [lmap iterm [$apb_net getITerms] { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+  insert_buffer -buffer_cell $delay_cell -load_pins $apb_loads -buffer_name apb_pclk_delay \
+    -net_name apb_pclk_delay_net -location [list [expr {$apb_x + 2.0}] $apb_y]
+  set apb_arrival [apb_mean]
+  incr steps
+}
+puts [format "clock trunk: apb_pclk, %d delay buffers, registers %.1f ps to %.1f ps against %.1f" $steps \
+  $apb_start $apb_arrival $mean]
 global_connect
 detailed_placement

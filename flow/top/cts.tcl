@@ -8,25 +8,25 @@ set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set block [ord::get_db_block]
 source $::env(LAYOUT_SETTINGS)
 
-# A buffer of its own at every port but the clocks, where a port still meets logic or a register.
-# Sign-off asks for one at each port that switches.
+# A buffer of its own at every port but the clocks, unless a lone buffer already stands there.
+# Sign-off asks for one at each port that switches, and counts an inverter as logic. The buffers
+# are kept from timing repair, which otherwise removes some of them again (apb_presetn).
 set port_buffers 0
 foreach term [$block getBTerms] {
   set net [$term getNet]
   if {$net eq "NULL" || [$term getSigType] in {POWER GROUND} || [$term getName] in {clk apb_pclk}} continue
   set cells [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
-  set logic [lsearch -all -inline -not -regexp $cells {^(BUF|INV)}]
+  if {[llength $cells] == 1 && [string match BUF* [lindex $cells 0]]} continue
   set name [$term getName]
   if {[$term getIoType] eq "INPUT"} {
-    if {![llength $logic]} continue
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -buffer_name port_buffer -net_name port_net
   } else {
-    if {![llength $logic] && [llength $cells] == 1} continue
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_ports $name] -buffer_name port_buffer \
       -net_name port_net
   }
   incr port_buffers
 }
+set_dont_touch [get_cells port_buffer*]
 puts "cts: $port_buffers port buffers"
 
 # the banks' clk pins leave the clock net while the register trees of clk and apb_pclk are built
@@ -51,7 +51,7 @@ foreach region [$block getRegions] {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 5
 detailed_placement

@@ -17,8 +17,10 @@ route_nets_on_layers M6-M7 [lmap net [[ord::get_db_block] getNets] {
 # global route, then repair at both corners on its wires
 set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
 global_route -congestion_report_file $reports/congestion.rpt -verbose
+# Slew reads higher on extracted wires than on global routes (341 ps against the 320 ps limit at a
+# scan_en repeater), so the limit is kept with a margin here.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 8
 global_route -start_incremental
