@@ -54,6 +54,8 @@ Where the specification leaves a choice, the model reads it as follows:
 - A response in the cycle of ``inv_done`` counts as after it.
 - Offsets of pages that are not set in ``page_valid`` are not checked, nor are response fields while ``rsp_valid`` is low.
 - Two ASIDs that miss together on one global page leave no duplicate that hits, as the interface document asks for two fills of one cluster.
+- Which invalid way a FILL takes is not specified, so the PLRU check keeps every placement and every starting tree of a set that explains the hits and misses seen so far, and fails when none is left.
+- The edge at which a bank operation issues is not visible at the ports. The directed timing cases take it from the specification's pipeline (a FILL's response leaves 7 edges after its second beat issues, as a lookup's does) and from the hold-off that an INV_PAGE gives a hit in its bank, both measured once in the run with the hub otherwise idle, and check afterwards that every offset was met.
 
 Checks in every run:
 
@@ -75,40 +77,52 @@ Each run is one plusargs entry. The sign-off command adds
 ====================================== ======================================================================= ==========================================
 Plusargs                               Covers                                                                  Pass criterion
 ====================================== ======================================================================= ==========================================
-``+test=workload``                     Warm-up, then one lookup a cycle on every port, the k-th of port p to    all checks, ``lookups_per_kcycle`` at
-                                       bank (p + k) mod 8, all hits, counted over 1,000 cycles; the same with   least 7,900, ``hit_latency_max`` at most
-                                       random banks; a lone hit on every port and bank. Prints the three        11
+``+test=workload``                     Warm-up, then one lookup a cycle on every port, the k-th of port p to   all checks, ``lookups_per_kcycle`` at
+                                       bank (p + k) mod 8, all hits, counted over 1,000 cycles; the same with  least 7,900, ``hit_latency_max`` at most
+                                       random banks; a lone hit on every port and bank. Prints the three       11
                                        figures.
-``+test=fills``                        Whole cluster, mixed dirty with a store to a clean page, mixed global    all checks, exact fill responses and
-                                       across two ASIDs, a global cluster and a global 2 MB page missed by two  page_valid of the later hits, walk counts
-                                       ASIDs together, fragmented cluster and INV_PAGE with a remap, invalid
-                                       requested and neighbour descriptors, 2 MB and 1 GB leaves, failed walk,  of the coalesced misses, ERR_COUNT 0
-                                       load then store to a clean 2 MB page, two clusters of one 2 MB page
-                                       missing together in one bank, eight coalesced misses, a replay and a
-                                       fill for one port back to back, a fill with a dead ``fill_id``.
-``+test=storm``                        160 misses on distinct clusters with ``walk_ready`` held low for 1,500   all checks, no walk accepted and no miss
-                                       cycles, then released with random delays; then shared clusters.          answered while held, ports held off
-``+test=invalidate``                   Random traffic on ports 0 to 5; 48 invalidations of every kind after a   all checks
-                                       page table change, with lookups of the changed page at the transfer
-                                       edge, one cycle later and after ``inv_done``; a walk held outstanding
-                                       at the transfer for each kind, and a 2 MB walk against INV_PAGE of
-                                       another page of the same 2 MB page, each looked up again after.
-``+test=parity``                       INJECT on the tag word and the data word, then lookup, INV_PAGE and      all checks, ERR_COUNT and ERR_LAST equal
-                                       FILL over the bad word, a FILL of another cluster of the same set, the   to the prediction after every step
-                                       parity check switched off and on, ERR_CLEAR.
-``+test=control``                      CTRL enable and parity enable changed in mid-traffic, ID, CTRL and       all checks, every lookup with enable 0
-                                       INJECT read back, writes to ID, addresses outside the map; a fill with   walked, nothing installed with enable 0
-                                       enable 0 and an entry held through enable 0.
-``+test=resets``                       Both resets at their minimum lengths from power-up; ``rst_n`` alone in   all checks, CTRL kept through ``rst_n``
-                                       mid-traffic with walks outstanding, then a fill with a dead id;          and reset by ``apb_presetn``, error log
-                                       ``apb_presetn`` alone in mid-traffic; both together at minimum length;   cleared by ``rst_n`` and copied again
-                                       ``apb_presetn`` at twelve and ``rst_n`` at ten offsets across the CTRL   after ``apb_presetn``
+``+test=fills``                        PLRU of every set of banks 0 and 1; every FA entry of every bank,       all checks, exact fill responses and
+                                       private and global, looked up from two ASIDs; whole cluster, mixed      page_valid of the later hits, walk counts
+                                       dirty with a store to a clean page, mixed global across two ASIDs, a    of the coalesced misses, ERR_COUNT 0,
+                                       global cluster and a global 2 MB page missed by two ASIDs together,     lookups after a FILL answered at E+11, one
+                                       fragmented cluster and INV_PAGE with a remap, a page moved between      in FILL1's cycle on its port delayed,
+                                       physical clusters, invalid requested and neighbour descriptors, 2 MB    others in 10 cycles
+                                       and 1 GB leaves, failed walk, load then store to a clean 2 MB page, two
+                                       clusters of one 2 MB page missing together in one bank, eight coalesced
+                                       misses, a replay and a fill for one port back to back, a fill with a
+                                       dead ``fill_id``; lookups timed against a FILL.
+``+test=storm``                        PLRU of every set of banks 2 and 3; a full miss table with misses       all checks, no walk accepted and no miss
+                                       parked, then beyond one bank's retry queue; 160 misses on distinct      answered while held, ports held off, 15
+                                       clusters with ``walk_ready`` held low for 1,500 cycles, then released   walks while the table is full
+                                       with random delays; then shared clusters.
+``+test=invalidate``                   Directed first: INV_PAGE hold-off, lookups and FILLs timed against      all checks, hold-off of 14 down to 10
+                                       INV_PAGE, an invalidation operation held by a FILL in each bank, marked cycles, ``inv_done`` 3 edges later behind
+                                       walks with the line at 60 edges and around the last ``RSP_DONE``, a 2   a held bank, marked responses before
+                                       MB page in two banks, each sweep kind in every bank. Then random        ``inv_done``, swept entries exactly by
+                                       traffic on ports 0 to 5; 48 invalidations of every kind after a page    kind
+                                       table change, with lookups of the changed page at the transfer edge,
+                                       one cycle later and after ``inv_done``; a walk held outstanding at the
+                                       transfer for each kind, and a 2 MB walk against INV_PAGE of another
+                                       page of the same 2 MB page, each looked up again after.
+``+test=parity``                       PLRU of every set of banks 4 and 5; INJECT on the tag word and the data all checks, ERR_COUNT and ERR_LAST equal
+                                       word, then lookup, INV_PAGE and FILL over the bad word, INV_PAGE of     to the prediction after every step
+                                       another cluster of the set, a FILL of another cluster of the same set,
+                                       the parity check switched off and on, ERR_CLEAR, a bad data word in
+                                       every way of every bank.
+``+test=control``                      PLRU of every set of banks 6 and 7; CTRL enable and parity enable       all checks, every lookup with enable 0
+                                       changed in mid-traffic, ID, CTRL and INJECT read back, writes to ID,    walked, nothing installed with enable 0
+                                       addresses outside the map; a fill with enable 0 and an entry held
+                                       through enable 0.
+``+test=resets``                       Both resets at their minimum lengths from power-up; ``rst_n`` alone in  all checks, CTRL kept through ``rst_n``
+                                       mid-traffic with walks outstanding, then a fill with a dead id;         and reset by ``apb_presetn``, error log
+                                       ``apb_presetn`` alone in mid-traffic; both together at minimum length;  cleared by ``rst_n`` and copied again
+                                       ``apb_presetn`` at twelve and ``rst_n`` at ten offsets across the CTRL  after ``apb_presetn``
                                        crossing and the ERR_COUNT copy. Requests and APB accesses wait through
                                        each reset and go in the first cycle after it.
-``+test=random +seed=1``               Random traffic, invalidations, walker stalls, held fills, parity enable  all checks
+``+test=random +seed=1``               Random traffic, invalidations, walker stalls, held fills, parity enable all checks
 ``+test=random +seed=2``               changes and bursts on one cluster for 15,000 cycles (``+cycles=N``).
 ``+test=random +seed=3``
-``+test=invalidate +seed=2``           As ``+test=invalidate`` and ``+test=resets``, with other traffic and     as there
+``+test=invalidate +seed=2``           As ``+test=invalidate`` and ``+test=resets``, with other traffic and    as there
 ``+test=resets +seed=2``               other reset phases.
 ====================================== ======================================================================= ==========================================
 
@@ -117,3 +131,114 @@ them for their minimum lengths (8 ``clk`` and 4 ``apb_pclk`` cycles), the
 others for longer, and in every run the first APB access meets the first
 rising edge of ``apb_pclk`` after release. The same runs go through the
 simulator, where a random start state of the design can be given.
+
+Model-checking counterexamples
+------------------------------
+
+Every counterexample of the Murphi models (Model checking, Results) is a
+directed case of the bench. Its name is printed in the failure message of
+each of its checks. The timing cases offer the lookup or the invalidation at
+the ports at the edge that would issue it at each offset after the bank
+operation. With the hub otherwise idle, a line transferred at edge F issues
+FILL1 at F+5 and answers at F+12, and an invalidation transferred at T issues
+INV_PAGE at T+3. Both are measured in the run.
+
+=========================== ============================ ======================================================================
+Model case                  Run                          Bench case
+=========================== ============================ ======================================================================
+miss_storm_retry_full       ``+test=storm``              15 walks and a waiter fill the table with every line held, 24 misses
+                                                         to the waiter's bank from two ports, then the lines; the waiter's
+                                                         replay misses again among the parked misses. Every request is
+                                                         answered and the ports are held off.
+inv_against_walk            ``+test=invalidate``         walk outstanding at a page invalidation (the stale walk case, page
+                                                         kind); a lookup after ``inv_done`` walks again
+inv_done_after_marked_fill  ``+test=invalidate``         walk outstanding at INV_PAGE, line 60 edges after the transfer. Its
+                                                         response leaves before ``inv_done``, and the page walks again. The
+                                                         walk keeps its 4 KB leaf, because the reference page table never
+                                                         changes a region's level.
+inv_done_drain              ``+test=invalidate``         as above with the line at every edge from T+5 to T+11, around the
+                                                         last ``RSP_DONE`` at T+8
+inv_page_large_other_bank   ``+test=invalidate``         2 MB page installed in two banks, changed, INV_PAGE of a page of the
+                                                         second bank; the first bank's page walks again
+fill_and_lookup_one_port    ``+test=fills``              lookup of port 0 to another bank offered for E-1, E and E+1 of a
+                                                         FILL1 for port 0; only the one for E is delayed
+miss_table_full_fill        ``+test=storm``              15 walks and a waiter fill the table, three misses park in the
+                                                         waiter's bank; 15 walks until the lines arrive, then 18, all answered
+fill_then_lookup_same_set   ``+test=fills``              lookup of the filled cluster offered for E+1, E+2 and E+4 of FILL1;
+                                                         each hits and answers at E+11
+fill_then_lookup_e3         ``+test=fills``              as above, offered for E+3
+inv_page_then_lookup        ``+test=invalidate``         lookup of a changed page offered for E+1 to E+4 of its INV_PAGE;
+                                                         each misses and is answered by its walk
+fill_then_inv_page          ``+test=invalidate``         INV_PAGE of page 1 offered for E+1 of the FILL1 of page 1; page 1
+                                                         walks after ``inv_done``
+inv_page_then_lookup_refill ``+test=invalidate``         as above, offered for E+2, E+3 and E+4
+parity_rmw_invalidates      ``+test=parity``             bad tag word in one way, INV_PAGE of another cluster of the set; one
+                                                         report, then the bad way's cluster walks with no further report
+fill_two_physical_clusters  ``+test=fills``              fragmented cluster, and a page moved to the second physical cluster
+                                                         whose FILL takes it from the first way (hits with 8'hF0 and 8'h0F)
+=========================== ============================ ======================================================================
+
+The invalidation cases run in both ``+test=invalidate`` runs. The offsets at
+which an invalidation is transferred before FILL0 issues (E+1 and E+2 of
+fill_then_inv_page) mark the walk instead, so that FILL installs nothing.
+The later offsets install and meet INV_PAGE in the bank.
+
+Each bank operation that can hold an INV_PAGE or a lookup is checked by its
+effect at the ports: a hit in the INV_PAGE's bank offered for E to E+4 takes
+14, 13, 12, 11 and 10 cycles, and a FILL in one bank that holds its
+invalidation operation three cycles behind the other banks moves
+``inv_done`` three edges later, in every bank.
+
+Mutants
+-------
+
+The sign-off mutant draw is answered by the directed cases below, each in
+every bank, because most drawn mutants sit in one set, one FA entry or one
+way of one bank.
+
+- PLRU: each set of every bank starts empty, takes four fills, then eight
+  rounds of a hit on each resident cluster in random order and a miss on the
+  fifth cluster of the set. The sixteen sets of a group run together.
+- FA array: sixteen 2 MB and 1 GB pages in each bank, hit from their own
+  ASID, and from another ASID that must walk (private) or hit (global), with
+  a 4 KB cluster of the bank hit beside them.
+- Sweep kinds: in each bank a cluster of the target ASID, of another ASID,
+  a global one and one of another VMID; after each kind the removed ones must
+  walk and the others must hit.
+- Parity: a bad data word in each way of each bank, each found by a lookup.
+- ``inv_done``: each bank in turn has its invalidation operation held three
+  cycles by a FILL.
+- INV_PAGE of one page of four clusters in each bank, after which the rest
+  of each cluster must hit, so that every rewritten data word is read back.
+
+A check was seen to fail on a bad input in each case: the mutated design of
+the sign-off run with each caught mutant below, and two edits of a copy of
+the arbiter, a write slot of two cycles (the lookups at E+3 after INV_PAGE
+and after FILL1 then hit stale data or miss) and the issue token ignored
+(responses lost).
+
+Survivors that no test at the ports can catch:
+
+============================================= ==============================================================
+Mutant                                        Reason
+============================================= ==============================================================
+``stlb_fill_unit``: the beat registers load   The beats are loaded in every other state too, from sources
+in every state but BUILD                      that hold from CHECK until the second beat is granted. The
+                                              first beat is read only in the cycle after its grant request,
+                                              by when it has been loaded again, so the issued beats are the
+                                              same.
+``stlb_bank_plru``: the clear ignored in the  A PLRU bit is read only when all four ways of the set are
+enable of bit 1                               valid. That takes a FILL into each way since the sweep, and
+                                              those fills rewrite all three bits, so the value that the
+                                              initialization left is never read.
+``stlb_ingress_queue``: slot 1 of an          The one-hot of an arriving entry is read only by an accept,
+arriving entry's one-hot lost                 which comes two cycles after the arrival at the earliest. By
+                                              then it has been formed again from the stored entries.
+============================================= ==============================================================
+
+One survivor is observable but not reached: ``multi_hit`` stuck at 0 in one
+bank. Two entries that match one lookup arise only when a region's page
+table changes level (a 4 KB table replaced by a 2 MB leaf) while a
+translation of it is held, because the fill rules clear duplicates within
+the ways and within the FA array. The reference page table keeps every
+region at one level, so no run makes a multiple hit.
