@@ -4,19 +4,19 @@ Runs
 One row for each run that decided something; the record beside it gives the
 paths, the diagnosis and the fix. Slack in ps at SS unless marked, hold at FF.
 
-============================ ========= ======== ====== ======= ======== ===== ========== ====================
-Run                          Stage     WNS      TNS    Hold    Overflow DRC   Area um2   Record
-============================ ========= ======== ====== ======= ======== ===== ========== ====================
-bank, first synthesis        synthesis +11 est. n/a    n/a     n/a      n/a   7,303      first_synthesis
-top, first synthesis         synthesis -14 est. n/a    n/a     n/a      n/a   71,783     first_synthesis
-bank, first placement        place     +112.2   0      -10.4   n/a      n/a   7,814      bank_first_place
-bank, first route            route     +122.5   0      +8.6    0        0     8,135      bank_first_route
-top, first placement         place     +43.8    0      n/a     n/a      n/a   n/a        top_first_groute
-top, first global route      groute    n/a      n/a    n/a     0 (344)  n/a   n/a        top_first_groute
-top, first route             route     +1.7     0      +4.9    0 (1,246) 0     n/a        top_route
-top, rebuilt, current RTL    route     +31.6    0      +3.5    n/a      3     n/a        top_route
-flat, both levels            route     -30.2    -294.0 -28.9   n/a      n/a   n/a        flat_timing
-============================ ========= ======== ====== ======= ======== ===== ========== ====================
+========================= ========= ======== ====== ===== ========= === ====== ================
+Run                       Stage     WNS      TNS    Hold  Overflow  DRC um2    Record
+========================= ========= ======== ====== ===== ========= === ====== ================
+bank, first synthesis     synthesis +11 est. n/a    n/a   n/a       n/a 7,303  first_synthesis
+top, first synthesis      synthesis -14 est. n/a    n/a   n/a       n/a 71,783 first_synthesis
+bank, first placement     place     +112.2   0      -10.4 n/a       n/a 7,814  bank_first_place
+bank, first route         route     +122.5   0      +8.6  0         0   8,135  bank_first_route
+top, first placement      place     +43.8    0      n/a   n/a       n/a n/a    top_first_groute
+top, first global route   groute    n/a      n/a    n/a   0 (344)   n/a n/a    top_first_groute
+top, first route          route     +1.7     0      +4.9  0 (1,246) 0   n/a    top_route
+top, rebuilt, current RTL route     +31.6    0      +3.5  n/a       3   n/a    top_route
+flat, both levels         route     -30.2    -294.0 -28.9 n/a       n/a n/a    flat_timing
+========================= ========= ======== ====== ===== ========= === ====== ================
 
 The top's synthesis area counts the banks as black boxes. An overflow in
 parentheses counts tracks over the adjusted capacity (25% held back) on
