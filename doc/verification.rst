@@ -208,8 +208,13 @@ way of one bank.
 - Parity: a bad data word in each way of each bank, each found by a lookup.
 - ``inv_done``: each bank in turn has its invalidation operation held three
   cycles by a FILL.
-- INV_PAGE of one page of four clusters in each bank, after which the rest
-  of each cluster must hit, so that every rewritten data word is read back.
+- INV_PAGE of one page of eight clusters in each bank, four in each of two
+  sets, whose data parity group 1 is even in one set and odd in the other.
+  The rest of each cluster must then hit a load and a store, so that the
+  rewritten data word of every way is read back.
+- Stores to every FA entry of every bank. Each entry is clean in one of the
+  two rounds, where the store walks and its FILL must overwrite the entry in
+  place, and dirty in the other, where the store hits.
 
 A check was seen to fail on a bad input in each case: the mutated design of
 the sign-off run with each caught mutant below, and two edits of a copy of
@@ -234,6 +239,16 @@ enable of bit 1                               valid. That takes a FILL into each
 ``stlb_ingress_queue``: slot 1 of an          The one-hot of an arriving entry is read only by an accept,
 arriving entry's one-hot lost                 which comes two cycles after the arrival at the earliest. By
                                               then it has been formed again from the stored entries.
+``stlb_bank``: the B2 clock gate always       The B2 registers then also load in cycles without an
+enabled                                       operation. The result fields at the pins change only while
+                                              ``rsp_valid`` is low, where the specification gives them no
+                                              value.
+``stlb_bank_result``: way 0 taken to hold     The way is then rewritten by a FILL that brings page 1 even
+page 1 when a FILL clears pages               when it does not hold page 1. Its pages less the new ones are
+                                              the same as before, so the same words are written.
+``stlb_bank_fa``: FA entry 12 left out of the The multiple-hit term then misses pairs with entry 12, which
+multiple-hit term                             needs two matching FA entries. The large-page FILL clears
+                                              every overlapping entry, so no run gives two.
 ============================================= ==============================================================
 
 One survivor is observable but not reached: ``multi_hit`` stuck at 0 in one
@@ -242,3 +257,27 @@ table changes level (a 4 KB table replaced by a 2 MB leaf) while a
 translation of it is held, because the fill rules clear duplicates within
 the ways and within the FA array. The reference page table keeps every
 region at one level, so no run makes a multiple hit.
+
+A second survivor is observable: ``bank_done`` of bank 1 taken from the
+result type alone, so that the invalidate unit counts bank 1 done whenever
+its last result was ``RSP_DONE``. Random invalidation traffic caught it once
+(a response with tag 0 on port 0 that no request had), but no directed case
+yet reproduces the sequence, and the case that holds each bank's
+invalidation operation behind a FILL does not reach it.
+
+Figures of the sign-off command (``--only lock,design,bench,coverage,mutants``):
+
+====================== ============== ============== ============== ==============
+Level                  Mutants, all   Control        Lines          Branches
+====================== ============== ============== ============== ==============
+top, before            23 of 30       7 of 20        99.8 %         98.6 %
+top, after             28 of 30       17 of 20       99.8 %         99.2 %
+bank, earlier run      9 of 30        2 of 20        93.1 %         85.9 %
+bank, after            26 of 30       20 of 20       100 %          100 %
+====================== ============== ============== ============== ==============
+
+The bars are 26 of 30, 14 of 20 and 90 %. The bank's earlier figures come
+from an older bench. The store refill of every FA entry was added after the
+last sign-off run. Run by hand on that run's mutated bank, it also catches
+the mutant that drops entry 1 from the lowest-match subtraction, so the
+bench now catches 27 of those 30.
