@@ -47,8 +47,9 @@ set_output_delay {*}$clk_outside -max 450 [get_ports scan_out*]
 set_output_delay {*}$clk_outside -min 0 [get_ports scan_out*]
 
 # Chain 0 starts on an apb_pclk register, whose scan input is never captured while scan_en is low.
-# The crossing bound below would otherwise time it from the port with the whole clk insertion added.
-set_false_path -from [get_ports scan_in*] -to [get_clocks apb_pclk]
+# It keeps a bound of one apb_pclk period, because the crossing bound below would count the port's
+# whole clk insertion against one clk period.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks apb_pclk]
 
 # clk reset
 # rst_n is asserted and released asynchronously and only reaches the reset synchronizers of the hub
