@@ -18,3 +18,10 @@ proc repair_on_routed_wires {rules hold_margin} {
   repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules -for_timing] \
     -repair_args {-skip_pin_swap}
 }
+
+# The same under the shift constraints, where only hold can miss: no repair of limits, which the
+# functional mode owns.
+proc repair_hold_on_routed_wires {rules hold_margin} {
+  repair_routed_timing -hold_margin $hold_margin -skip_design \
+    -extract_args [list -ext_model_file $rules -for_timing] -repair_args {-skip_pin_swap}
+}
