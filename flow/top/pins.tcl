@@ -16,4 +16,5 @@ place_pin -pin_name clk -layer M7 -location "$clock_x 0" -force_to_die_boundary
 # apb and scan pins on the west edge
 set_io_pin_constraint -pin_names [get_ports {apb_* scan_*}] -region left:*
 
-place_pins -hor_layers M4 -ver_layers {M3 M5 M7}
+# four tracks between pins, so that the vias down from neighbouring M7 pins keep the M6 end-of-line spacing
+place_pins -hor_layers M4 -ver_layers {M3 M5 M7} -min_distance 4 -min_distance_in_tracks
