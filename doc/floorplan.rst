@@ -82,6 +82,22 @@ skew over both levels at most 120 ps. The split is about 350 ps in the top
 and 300 ps in the bank, with the near banks' branches delayed to match the
 far ones. SRAM clock pins hang on the register tree.
 
+The trunk is balanced at the clock tree stage on estimated wires, against the
+bank's own arrival ranges measured on its routed layout. The routed trunk runs
+on wide M6 and M7 wires and reaches the far banks sooner than that estimate,
+by up to 50 ps on the first routes. A scripted ECO on the routed database
+(``flow/top/eco.tcl``) therefore times each bank's ``clk`` pin on extracted
+wires and adds delay buffers at the pin of any bank whose SRAMs would
+otherwise be clocked more than 100 ps before the latest register of either
+level. The remaining 20 ps of the skew limit cover the difference between the
+flow's extraction and sign-off's.
+
+In shift mode both clocks come from one shift clock, so the crossings and the
+scan steps between ``clk`` and ``apb_pclk`` registers have a hold check. A
+second ECO stage (``flow/top/shift_hold.tcl``) repairs hold on the routed
+wires with both modes loaded, so that no repair takes setup slack from the
+functional mode.
+
 ``apb_pclk`` has its own small tree in the west-end region.
 
 Power

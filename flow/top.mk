@@ -21,7 +21,7 @@ TOP_PORT_STAGE_PATTERN = g_port\\?\[([0-7])\\?\]\.u_port_stage
 TOP_RESET_SYNC_PATTERN = ^u_hub\.u_reset_sync\.
 TOP_ENV = BANK_PATTERN='$(TOP_BANK_PATTERN)' PORT_STAGE_PATTERN='$(TOP_PORT_STAGE_PATTERN)' \
 	RESET_SYNC_PATTERN='$(TOP_RESET_SYNC_PATTERN)' BANK_VIEWS=$(TOP_BANK_VIEWS) \
-	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) BANK_RANGES=$(TOP_BANK_RANGES)
+	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) BANK_RANGES=$(TOP_BANK_RANGES) SHIFT_SDC=$(TOP_SHIFT_SDC)
 
 TOP = $(BUILD)/top
 TOP_FLOORPLAN_TCL = flow/top/geometry.tcl flow/top/pins.tcl flow/top/pdn.tcl \
@@ -37,7 +37,15 @@ TOP_CORNER_INPUTS = flow/top/corners.tcl flow/top/stage_reports.tcl $(TOP_BANK_V
 $(eval $(call pnr_stage,top,TOP_,cts,flow/top/cts.tcl,$(TOP)/place/$(TOP_TOP).odb,$(TOP_CORNER_INPUTS) $(LAYOUT_SETTINGS) flow/top/geometry.tcl \
 	flow/top/clock_trunk.tcl $(TOP_BANK_RANGES)))
 $(eval $(call pnr_stage,top,TOP_,route,flow/top/route.tcl,$(TOP)/cts/$(TOP_TOP).odb,$(TOP_CORNER_INPUTS) $(LAYOUT_SETTINGS)))
-$(eval $(call pnr_stage,top,TOP_,finish,flow/top/finish.tcl,$(TOP)/route/$(TOP_TOP).odb,$(TOP_CORNER_INPUTS)))
+
+# scripted ECOs on the routed database: the banks' clk pins balanced on extracted wires, then hold
+# under the shift constraints
+TOP_SHIFT_SDC = constraints/stlb.shift.sdc
+$(eval $(call pnr_stage,top,TOP_,eco,flow/top/eco.tcl,$(TOP)/route/$(TOP_TOP).odb,$(TOP_CORNER_INPUTS) $(LAYOUT_SETTINGS) \
+	$(TOP_BANK_RANGES)))
+$(eval $(call pnr_stage,top,TOP_,shift_hold,flow/top/shift_hold.tcl,$(TOP)/eco/$(TOP_TOP).odb,$(TOP_CORNER_INPUTS) \
+	$(LAYOUT_SETTINGS) $(TOP_SHIFT_SDC)))
+$(eval $(call pnr_stage,top,TOP_,finish,flow/top/finish.tcl,$(TOP)/shift_hold/$(TOP_TOP).odb,$(TOP_CORNER_INPUTS)))
 
 .PHONY: top-synth top-floorplan top-place top-picture top-groute top-early top-check top-netlist top-equiv \
 	top-cts top-route top-gds
@@ -82,7 +90,7 @@ $(TOP)/%/$(TOP_TOP).v: $(TOP)/%/$(TOP_TOP).odb flow/top/netlist.tcl
 	touch $@
 
 # the last netlist of the flow, routed once the route stage has run
-TOP_NETLIST_STAGE ?= $(lastword place $(foreach stage,cts route finish,$(if $(wildcard $(TOP)/$(stage)/stamp),$(stage))))
+TOP_NETLIST_STAGE ?= $(lastword place $(foreach stage,cts route eco shift_hold finish,$(if $(wildcard $(TOP)/$(stage)/stamp),$(stage))))
 TOP_NETLIST = $(TOP)/$(TOP_NETLIST_STAGE)/$(TOP_TOP).v
 top-netlist: $(TOP_NETLIST)
 

@@ -11,14 +11,21 @@ foreach macro_lef $::env(MACRO_LEFS) {
 }
 
 # LVT and SLVT cells of one corner (SS, TT or FF) and the bank's timing view of that corner
-proc read_corner {corner args} {
+proc corner_files {corner} {
   global lib_dir
+  set files {}
   foreach vt {LVT SLVT} {
-    read_liberty {*}$args $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty {*}$args $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    read_liberty {*}$args $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty {*}$args $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty {*}$args $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
-  read_liberty {*}$args $::env(BANK_VIEWS)/stlb_bank_${corner}.lib
+  lappend files $::env(BANK_VIEWS)/stlb_bank_${corner}.lib
+}
+
+proc read_corner {corner args} {
+  foreach file [corner_files $corner] {
+    read_liberty {*}$args $file
+  }
 }
