@@ -32,8 +32,10 @@ set_output_delay {*}$outside -max 650 $hub_outputs
 set_output_delay {*}$outside -min 20 $hub_outputs
 
 # scan, left free in this mode so that shift paths are timed and repaired for hold
-set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -max 640 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
+# scan_en has no flat figure and keeps its first budget
+set_input_delay {*}$outside -max 450 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max 640 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 360 [get_ports scan_out*]
 set_output_delay {*}$outside -min 40 [get_ports scan_out*]
