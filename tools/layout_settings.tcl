@@ -14,9 +14,9 @@ proc route_nets_on_layers {layers nets} {
 
 # Timing repair on extracted wires after detailed routing: laypnr repairs, routes and extracts again,
 # and undoes the rounds that lose.
-proc repair_on_routed_wires {rules hold_margin} {
-  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules -for_timing] \
-    -repair_args {-skip_pin_swap}
+proc repair_on_routed_wires {rules hold_margin {setup_margin 0}} {
+  repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin \
+    -extract_args [list -ext_model_file $rules -for_timing] -repair_args {-skip_pin_swap}
 }
 
 # The same under the shift constraints, where only hold can miss: no repair of limits, which the
