@@ -25,6 +25,15 @@ proc scan_walk {flops column eastward} {
   lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] { lindex $item 3 }
 }
 
+# the last flop that is not a synchronizer's first stage moved to the end
+proc scan_last_not_capture {flops} {
+  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+    if {![regexp {_sync\.capture} [[lindex $flops $index] getName]]} break
+  }
+  if {$index < 0} { return $flops }
+  concat [lreplace $flops $index $index] [list [lindex $flops $index]]
+}
+
 proc scan_net {block iterm name} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -85,14 +94,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set west [scan_walk [lrange $band $half end] $column 0]
 
-  # no chain ends on the first stage of a synchronizer
-  if {[regexp {_sync\.capture} [[lindex $west end] getName]]} {
-    set west [linsert [lrange $west 0 end-2] end [lindex $west end] [lindex $west end-1]]
-  }
-
+  # no chain ends on the first stage of a synchronizer, and none feeds the lockup latch
+  set west [scan_last_not_capture $west]
   set order {}
   if {$chain == 0} {
-    set order [scan_walk $apb_flops $column 1]
+    set order [scan_last_not_capture [scan_walk $apb_flops $column 1]]
     lappend order lockup
   }
   set order [concat $order $east [list bank] $beyond $west]
