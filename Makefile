@@ -13,16 +13,18 @@ include flow/flat.mk
 
 all: place
 
-# sign-off's function checks at each level: lock, design description, testbench and mutants
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# sign-off's function checks at each level: lock, design description, testbench, coverage (from
+# RTL freeze on) and mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function-bank:
 	$(SIGNOFF) run signoff/stlb_bank.toml --only $(FUNCTION_CHECKS) -j 4 --out $(BUILD)/ci/stlb_bank.function
 
 function-top:
 	$(SIGNOFF) run signoff/stlb.toml --only $(FUNCTION_CHECKS) -j 4 --out $(BUILD)/ci/stlb.function
 
-# sign-off's checks of the routed layouts: constraints, legal macros, supplies, routing and slack
-LAYOUT_CHECKS ?= sdc,constrained,exceptions,placement,macros,grid,routing,slack
+# sign-off's checks of the routed layouts: legal placement and macros, supplies, routing and slack.
+# The constraints' checks run in the early runs of both levels.
+LAYOUT_CHECKS ?= placement,macros,grid,routing,slack
 layout-bank: $(BANK)/finish/$(BANK_TOP).gds
 	$(SIGNOFF) run signoff/stlb_bank.toml --only $(LAYOUT_CHECKS) -j 4 --out $(BUILD)/ci/stlb_bank.layout
 

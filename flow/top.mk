@@ -48,7 +48,7 @@ $(eval $(call pnr_stage,top,TOP_,shift_hold,flow/top/shift_hold.tcl,$(TOP)/eco/$
 $(eval $(call pnr_stage,top,TOP_,finish,flow/top/finish.tcl,$(TOP)/shift_hold/$(TOP_TOP).odb,$(TOP_CORNER_INPUTS)))
 
 .PHONY: top-synth top-floorplan top-place top-picture top-groute top-early top-check top-netlist top-equiv \
-	top-cts top-route top-gds
+	top-cts top-route top-gds top-routed-picture
 
 top-synth: $(TOP)/synth/$(TOP_TOP).v
 top-floorplan: $(TOP)/floorplan/$(TOP_TOP).def
@@ -58,9 +58,15 @@ top-route: $(TOP)/route/$(TOP_TOP).def
 top-gds: $(TOP)/finish/$(TOP_TOP).gds
 top-picture: $(TOP)/place/$(TOP_TOP).png
 
-$(TOP)/place/$(TOP_TOP).png: $(TOP)/place/$(TOP_TOP).def flow/top/picture.tcl
+$(TOP)/%/$(TOP_TOP).png: $(TOP)/%/$(TOP_TOP).def flow/top/picture.tcl
 	PICTURE_DEF=$< PICTURE=$(abspath $@) BANK_LEF=$(TOP_BANK_LEF) QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_splash -no_init -exit flow/top/picture.tcl > $(TOP)/place/picture.log 2>&1
+	  $(if $(PICTURE_RESOLUTION),PICTURE_RESOLUTION=$(PICTURE_RESOLUTION)) \
+	  $(OPENROAD) -no_splash -no_init -exit flow/top/picture.tcl > $(@D)/picture.log 2>&1
+
+# the picture of the finished top in the documents, at 0.6 um a pixel
+$(TOP)/finish/$(TOP_TOP).png: PICTURE_RESOLUTION = 0.6
+top-routed-picture: $(TOP)/finish/$(TOP_TOP).png
+	cp $< doc/images/stlb_routed.png
 
 # first global route of the placed top: M6 use over the banks next to the hub
 top-groute: $(TOP)/place/$(TOP_TOP).odb flow/top/groute.tcl

@@ -10,4 +10,5 @@ set hidden {}
 foreach layer {M1 M2 M3 M4 M5 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.25 {*}$hidden $::env(PICTURE)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution {*}$hidden $::env(PICTURE)
