@@ -89,7 +89,7 @@ detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 
 # Repair on the new wires, with 10 ps of setup in hand at SS: the flow's extraction and sign-off's
 # differ by a few ps, and placement alone moved the last slack from +25 to +1 ps between two runs.
-repair_on_routed_wires $platform/rcx_patterns.rules 3 10
+repair_on_routed_wires $platform/rcx_patterns.rules 8 10
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set stage eco
 source flow/top/stage_reports.tcl
