@@ -13,7 +13,7 @@ at the bank's registers.
 The first budget version was taken from wire estimates of the floorplan. The
 second version was set once from flat timing with extracted parasitics over
 both levels. The bank's layout was made with the first version, which its
-functional constraints still hold. The second version stands in its own
+functional constraints and its sign-off still hold. The second version stands in its own
 constraint file beside them.
 
 Estimates
@@ -192,3 +192,50 @@ the second version holds to 640 ps only because ``scan_en`` shares its line
 with ``scan_in``. With ``scan_en`` on a line of its own at 450 ps, the routed
 bank meets the second version with 31.0 ps of setup at SS and 6.9 ps of hold
 at FF.
+
+Flat arrivals on the final top
+------------------------------
+
+``make flat-timing`` ran again on the final top, whose banks' clock pins were
+balanced on extracted wires and whose grid and scan order changed after the
+second version was set (run record "Top with pins apart and two ECO
+stages"). The bank was unchanged. The figures are counted as above.
+
+Largest figures at SS, in ps:
+
+============ ====== ====== ====== ====== ====== ====== ====== ====== ========================
+Port group   W4     W3     W2     W1     E1     E2     E3     E4     Worst pin
+============ ====== ====== ====== ====== ====== ====== ====== ====== ========================
+``req_*``    481    503    492    271    327    474    529    539    E4 req_tag[2]
+``cfg_*``    339    330    287    258    360    398    433    439    E4 cfg_parity_en
+``rst_n``    340    327    258    162    256    321    395    404    E4 rst_n
+``scan_in``  504    552    585    267    151    128    137    140    W2 scan_in[0]
+``rsp_*``    569    588    359    282    292    348    433    523    W3 rsp_page_valid[2]
+``err_*``    236    184    191    355    488    543    556    550    E3 err_valid
+``scan_out`` 386    196    233    218    165    147    129    151    W4 scan_out[0]
+============ ====== ====== ====== ====== ====== ====== ====== ====== ========================
+
+Smallest figures at FF, in ps:
+
+============ ====== ====== ====== ====== ====== ====== ====== ====== ========================
+Port group   W4     W3     W2     W1     E1     E2     E3     E4     Worst pin
+============ ====== ====== ====== ====== ====== ====== ====== ====== ========================
+``req_*``    48     71     50     63     48     41     56     71     E2 req_op[2]
+``cfg_*``    47     97     114    93     146    185    220    222    W4 cfg_parity_en
+``rst_n``    182    174    140    88     135    172    208    213    W1 rst_n
+``scan_in``  25     55     84     118    74     60     57     59     W4 scan_in[1]
+``rsp_*``    55     62     35     33     38     46     49     54     W1 rsp_page_valid[0]
+``err_*``    53     53     42     70     114    190    182    248    W2 err_code[0]
+``scan_out`` 104    54     54     67     54     65     48     67     E3 scan_out[1]
+============ ====== ====== ====== ====== ====== ====== ====== ====== ========================
+
+Against the second version, the largest figures leave 31 ps (``req_*``), 21 ps
+(``cfg_*``), 66 ps (``rst_n``), 55 ps (``scan_in``), 22 ps (``rsp_*``) and 94 ps
+(``err_*``), and the smallest keep 51, 47, 18, 25, 3, 22 and 8 ps above the
+budget's minimum (``scan_out`` last). ``scan_out`` of W4 misses the second
+version's largest delay: 386 ps against 360 ps. The first version's 410 ps
+holds, and the bank's layout and sign-off use the first version. The path is
+a scan step, which captures only in shift mode at 10 ns, and the flat
+functional run meets setup on it. On the top before the grid change the same
+figure was 225 ps; the placement of the hub flop that follows that chain was
+not traced.

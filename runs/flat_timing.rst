@@ -133,3 +133,72 @@ written but are not in the table, since the bank's shift constraints give
 every port 4,000 ps. The second version was not given to the bank's layout
 or its sign-off configuration, which still hold the first version, and the
 bank was not built with it.
+
+Rerun on the top with ECO stages
+--------------------------------
+
+``make flat-timing`` ran again on the finished top of ``top_eco`` (pins four
+tracks apart, banks' clock pins balanced on extracted wires, shift-mode hold
+repaired), with the same bank. It passed::
+
+    func SS: setup wns 23.3 ps tns 0.0 ps, hold wns 12.9 ps tns 0.0 ps
+    func FF: setup wns 197.3 ps tns 0.0 ps, hold wns 0.7 ps tns 0.0 ps
+    shift SS: setup wns 4436.8 ps tns 0.0 ps, hold wns 12.9 ps tns 0.0 ps
+    shift FF: setup wns 4699.6 ps tns 0.0 ps, hold wns 0.7 ps tns 0.0 ps
+    stlb_bank.func.v2.sdc SS: setup wns 31.0 ps, hold wns 26.5 ps, inputs max 69.6 ps, inputs min 27.9 ps, outputs max 31.0 ps, outputs min 68.5 ps
+    stlb_bank.func.v2.sdc FF: setup wns 128.8 ps, hold wns 6.9 ps, inputs max 147.9 ps, inputs min 6.9 ps, outputs max 128.8 ps, outputs min 40.8 ps
+
+The core port paths that failed before now meet: the banks' clock now
+arrives close to the top's own registers (bank registers 458.5 to 516.9 ps
+against the top's 441.8 to 502.0 ps at SS), so the mean over all registers
+moves little when the banks' registers join it. Shift hold passes because
+the shift_hold stage repaired it. The thinnest figure is functional hold at
+FF, +0.7 ps. The second version's file now has ``scan_en`` on a line of its
+own, and the routed bank meets it as the trial copy did. Worst slack of the
+paths that cross a bank's edge, over the eight instances, in ps:
+
+========== ========= ======== ========== =========
+Run        Into,     Into,    Out of,    Out of,
+           setup     hold     setup      hold
+========== ========= ======== ========== =========
+func, SS   100.8     73.7     126.4      105.1
+func, FF   234.0     28.3     422.2      47.5
+========== ========= ======== ========== =========
+
+Final top
+---------
+
+The top changed once more after this run: M6 and M7 straps every 10.8 um for
+the drop, a scan order that keeps synchronizer first stages off the lockup
+latch, and 10 ps of setup and 8 ps of hold asked of the ECO stage's repair.
+``make flat-timing`` on that top fails on hold at FF::
+
+    func SS: setup wns 10.3 ps tns 0.0 ps, hold wns 4.1 ps tns 0.0 ps
+    func FF: setup wns 221.5 ps tns 0.0 ps, hold wns -4.1 ps tns -9.6 ps
+    shift SS: setup wns 4527.0 ps tns 0.0 ps, hold wns 4.1 ps tns 0.0 ps
+    shift FF: setup wns 4764.6 ps tns 0.0 ps, hold wns -4.1 ps tns -9.6 ps
+
+The misses are the ``inv_asid`` inputs into ``u_hub.u_invalidate_unit.asid``,
+with the port at 0 ps from the mean clock arrival. The top's own timing, with
+the banks as their models, reads +8.0 ps of hold at FF on the same layout.
+With 3 ps of hold asked of the repair instead of 8 ps, flat timing read
+-4.4 ps and the top's own +3.0 ps, so the flat figure moved by less than the
+top's. The mean clock arrival of the flat design takes in the banks'
+registers; whether that alone accounts for the 12 ps was not measured. The
+miss stands in signoff/pending under flat-timing.
+
+Paths that cross a bank's edge still meet, worst over the eight instances, in
+ps:
+
+========== ========= ======== ========== =========
+Run        Into,     Into,    Out of,    Out of,
+           setup     hold     setup      hold
+========== ========= ======== ========== =========
+func, SS   100.9     77.2     102.5      88.7
+func, FF   222.2     34.0     409.9      33.8
+========== ========= ======== ========== =========
+
+The port figures of every group in every instance from this run are in the
+port budgets document (Flat arrivals on the final top). ``scan_out`` of W4
+(386 ps) misses the second version's 360 ps; every other figure lies within
+it.

@@ -25,10 +25,10 @@ gds = "build/bank/finish/stlb_bank.gds"
 lib = { slow = "build/bank/views/stlb_bank_SS.lib", fast = "build/bank/views/stlb_bank_FF.lib", typical = "build/bank/views/stlb_bank_TT.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "g_bank*/scan_in*"]
+hold = { scan_en = 0, "stlb_bank/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after the first global placement, through the banks' scan inputs"
+reason = "scan chains are stitched after the first global placement, through the banks' scan inputs, which the RTL ties low"
 
 [[crossing]]
 scheme = "synchroniser"
