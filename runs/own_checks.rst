@@ -146,3 +146,18 @@ The scan check shifts only. Capture through the functional paths is not
 simulated, and the two clocks shift in phase, so the lockup latch is passed
 but its half cycle of margin is not tested. The channels beside the hub are
 not measured, because the hub is flat logic with no outline in the layout.
+
+IR drop is not among these scripts. Sign-off's own ir check measures the
+drop of each level against its share of the specification's 3% (1% in the
+bank, 2% in the top, in the locked limits), so no script of the project
+repeats it, and the sum of the two levels' drops is not checked.
+
+Final layouts
+-------------
+
+On the final layouts of both levels (runs/top_eco, final top) every target
+above passed again: both scan shifts (16 chains, 5,818 cycles at the top),
+the four-state run, SLVT at 0.8% (bank), 5.7% (top) and 3.1% over the
+hierarchy, and utilization of 62.7 to 65.8% (bank) and 61.9 to 68.3% (hub)
+with every channel 11.988 um. The clock check through both levels passed at
+511.3 ps of insertion and 102.5 ps of skew (SS).

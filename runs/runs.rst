@@ -16,6 +16,10 @@ top, first global route   groute    n/a      n/a    n/a   0 (344)   n/a n/a    t
 top, first route          route     +1.7     0      +4.9  0 (1,246) 0   n/a    top_route
 top, rebuilt, current RTL route     +31.6    0      +3.5  n/a       3   n/a    top_route
 flat, both levels         route     -30.2    -294.0 -28.9 n/a       n/a n/a    flat_timing
+top, pins apart, ECOs     finish    +25.2    0      +3.1  n/a       0   n/a    top_eco
+flat, top with ECOs       finish    +23.3    0      +0.7  n/a       n/a n/a    flat_timing
+top, final grid and scan  finish    +10.3    0      +8.0  n/a       0   n/a    top_eco
+flat, final top           finish    +10.3    0      -4.1  n/a       n/a n/a    flat_timing
 ========================= ========= ======== ====== ===== ========= === ====== ================
 
 The top's synthesis area counts the banks as black boxes. An overflow in

@@ -1,0 +1,34 @@
+name,figure,value
+stlb,bench_cycles,4091
+stlb,bench_hit_latency_max,10
+stlb,bench_lookups_per_kcycle,8000
+stlb,bench_lookups_per_kcycle_random,5801
+stlb,cell_area_um2,13453.8
+stlb,core_area_um2,116130
+stlb,die_area_um2,129154
+stlb,excepted_endpoints,151
+stlb,exceptions,15
+stlb,hold_slack_ns,0.002444
+stlb,max_delays_ns,15.909
+stlb,period_ns,0.909
+stlb,power_mw,450.786
+stlb,setup_slack_ns,0.03216
+stlb,synth_cells,46282
+stlb,timed_endpoints,68928
+stlb,wire_length_um,1.42529e+06
+stlb_bank,bench_cycles,4091
+stlb_bank,bench_hit_latency_max,10
+stlb_bank,bench_lookups_per_kcycle,8000
+stlb_bank,bench_lookups_per_kcycle_random,5801
+stlb_bank,cell_area_um2,2442.6
+stlb_bank,core_area_um2,12363.8
+stlb_bank,die_area_um2,12363.8
+stlb_bank,excepted_endpoints,0
+stlb_bank,exceptions,1
+stlb_bank,hold_slack_ns,0.008586
+stlb_bank,period_ns,0.909
+stlb_bank,power_mw,51.7229
+stlb_bank,setup_slack_ns,0.123021
+stlb_bank,synth_cells,10255
+stlb_bank,timed_endpoints,19385
+stlb_bank,wire_length_um,132449
