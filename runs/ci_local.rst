@@ -1,0 +1,34 @@
+CI from a clean clone
+=====================
+
+``bash .ci/run`` ran once from a fresh clone of commit d390b7b, with an empty
+HOME, beside two sign-off runs of the layouts. It took 36 minutes and
+reported 18 passed and 2 failed::
+
+    PASS bank-gds 38 s
+    PASS top-gds 632 s
+    PASS top-early 239 s
+    PASS top-equiv 19 s
+    PASS top-clock-check 9 s
+    PASS layout-bank 114 s
+    PASS layout-top 773 s
+    FAIL flat-timing 51 s
+    PASS scan-check-top 177 s
+    FAIL function-top 440 s
+    PASS function-bank 964 s
+
+flat-timing failed because signoff/pending did not list its miss at that
+commit; the row was added after it (hold -4.1 ps at FF, see flat_timing), so
+the step now reports open.
+
+function-top failed on an error inside sign-off's mutants check, after 50
+mutants had run::
+
+    ERROR mutants      0 of 1 items passed, 401 s
+            error run: yosys exited with 1: ERROR: File `mutated.json' not found or is a directory
+
+The same check on the same RTL and testbench, run alone right after
+(``signoff run signoff/stlb.toml --only mutants -j 4``), passed with both
+items. The run that failed shared the machine with two other sign-off runs
+and the flow. The cause inside the check was not traced; if it recurs in CI
+it is to be listed with a 'tool:' reason.
