@@ -8,11 +8,11 @@ stlb,core_area_um2,116130
 stlb,die_area_um2,129154
 stlb,excepted_endpoints,151
 stlb,exceptions,15
-stlb,hold_slack_ns,0.002444
+stlb,hold_slack_ns,0.005033
 stlb,max_delays_ns,15.909
 stlb,period_ns,0.909
-stlb,power_mw,450.786
-stlb,setup_slack_ns,0.03216
+stlb,power_mw,451.752
+stlb,setup_slack_ns,0.018857
 stlb,synth_cells,46282
 stlb,timed_endpoints,68928
 stlb,wire_length_um,1.42529e+06
