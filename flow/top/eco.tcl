@@ -87,8 +87,9 @@ detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 
-# Repair on the new wires, with 10 ps of setup in hand at SS: the flow's extraction and sign-off's
-# differ by a few ps, and placement alone moved the last slack from +25 to +1 ps between two runs.
+# Repair on the new wires with 8 ps of hold and 10 ps of setup in hand: placement alone moved the
+# last setup slack from +25 to +1 ps between two runs, and flat timing reads hold at the ports about
+# 12 ps below the top's own timing.
 repair_on_routed_wires $platform/rcx_patterns.rules 8 10
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set stage eco
