@@ -20,8 +20,16 @@ top, pins apart, ECOs     finish    +25.2    0      +3.1  n/a       0   n/a    t
 flat, top with ECOs       finish    +23.3    0      +0.7  n/a       n/a n/a    flat_timing
 top, final grid and scan  finish    +10.3    0      +8.0  n/a       0   n/a    top_eco
 flat, final top           finish    +10.3    0      -4.1  n/a       n/a n/a    flat_timing
+bank, whole sign-off      signoff   +123.0   0      +8.6  n/a       0   2,443  signoff_excerpts
+top, whole sign-off (a)   signoff   +32.2    0      +2.4  n/a       0   13,454 top_eco
+top, final, --only (b)    signoff   +18.9    0      +5.0  n/a       0   n/a    top_eco
+CI, clean clone           all       n/a      n/a    n/a   n/a       n/a n/a    ci_local
 ========================= ========= ======== ====== ===== ========= === ====== ================
 
+(a) On the layout before the final grid and scan order: it failed
+crossings, structure, equiv, rtl, IR drop and levels, each mended after.
+(b) Slack, power and size with --record; IR drop failed at 2.53% (VDD)
+in the run of the other layout checks. Sign-off's area is the cell area.
 The top's synthesis area counts the banks as black boxes. An overflow in
 parentheses counts tracks over the adjusted capacity (25% held back) on
 edges that still had free tracks.
