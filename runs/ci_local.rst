@@ -32,3 +32,20 @@ The same check on the same RTL and testbench, run alone right after
 items. The run that failed shared the machine with two other sign-off runs
 and the flow. The cause inside the check was not traced; if it recurs in CI
 it is to be listed with a 'tool:' reason.
+
+Second run
+----------
+
+``bash .ci/run`` ran again from a fresh clone of commit cef7988 with an empty
+HOME, alone on the machine but for one sign-off run that was stopped in its
+first minutes. It took 42 minutes and passed::
+
+    PASS layout-top 865 s
+    OPEN flat-timing 62 s
+    PASS function-top 1487 s
+    19 passed, 0 failed
+    open (listed in signoff/pending): 1
+
+The mutants check of the top passed in this run. Both runs took longer than
+the 30-minute aim, mostly in the top's function checks and its layout
+checks.
