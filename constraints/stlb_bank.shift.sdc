@@ -1,10 +1,8 @@
+# times in ps, loads in fF
 # clock
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
-
-# shift mode holds every scan flop on its scan input
-set_case_analysis 1 [get_ports scan_en]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -22,6 +20,11 @@ set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+
+# scan enable, timed as data: the chains switch between shift and capture within one shift
+# period. Its budget leaves 1000 ps of the top's distribution behind the top's port at 4000 ps.
+set_input_delay {*}$outside -max 5000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # scan chains
 set_input_delay {*}$outside -max 4000 [get_ports scan_in*]

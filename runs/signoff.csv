@@ -20,15 +20,15 @@ stlb_bank,bench_cycles,4091
 stlb_bank,bench_hit_latency_max,10
 stlb_bank,bench_lookups_per_kcycle,8000
 stlb_bank,bench_lookups_per_kcycle_random,5801
-stlb_bank,cell_area_um2,2442.6
+stlb_bank,cell_area_um2,2453.38
 stlb_bank,core_area_um2,12363.8
 stlb_bank,die_area_um2,12363.8
 stlb_bank,excepted_endpoints,0
-stlb_bank,exceptions,1
-stlb_bank,hold_slack_ns,0.008586
+stlb_bank,exceptions,0
+stlb_bank,hold_slack_ns,0.006663
 stlb_bank,period_ns,0.909
-stlb_bank,power_mw,51.7229
-stlb_bank,setup_slack_ns,0.123021
-stlb_bank,synth_cells,10255
-stlb_bank,timed_endpoints,19385
-stlb_bank,wire_length_um,132449
+stlb_bank,power_mw,51.7458
+stlb_bank,setup_slack_ns,0.077073
+stlb_bank,synth_cells,10284
+stlb_bank,timed_endpoints,23004
+stlb_bank,wire_length_um,136490
