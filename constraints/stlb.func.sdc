@@ -12,7 +12,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# scan_en is held low in functional operation, so the scan paths are not timed in this mode
+# scan_en is held low in functional operation, so the scan steps and the enable itself are timed
+# in shift mode only
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads

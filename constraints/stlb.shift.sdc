@@ -14,9 +14,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# scan_en is held high while the chains shift
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -25,6 +22,11 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival apb_pclk]
+
+# scan enable, timed as data, because the chains switch between shift and capture within one
+# shift period
+set_input_delay {*}$clk_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
 
 # scan ports
 set_input_delay {*}$clk_outside -max 4000 [get_ports scan_in*]

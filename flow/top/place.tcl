@@ -11,6 +11,7 @@ source flow/top/pins.tcl
 global_placement -timing_driven -density $density
 
 source flow/top/scan_stitch.tcl
+source flow/top/scan_enable.tcl
 
 # repair at the slow corner; long buses get their repeaters in the channels
 estimate_parasitics -placement
