@@ -1,8 +1,9 @@
 # Clock insertion and skew through the hierarchy, on a routed layout with extracted wires.
 # CHECK_LEVEL=block writes the late arrival range of a hardened block's registers and SRAMs at each
-# corner to CHECK_FIGURES. CHECK_LEVEL=top adds those ranges to the arrival at each block's clk
-# pin, takes the top's own registers beside them, and fails where insertion or skew is over its
-# limit. Arrivals are late ones, with the constraints' derates.
+# corner to CHECK_FIGURES, and the mean of its registers midway between early and late, against
+# which the top balances its banks. CHECK_LEVEL=top adds those ranges to the arrival at each
+# block's clk pin, takes the top's own registers beside them, and fails where insertion or skew is
+# over its limit. Arrivals are late ones, with the constraints' derates.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set_thread_count $::env(THREADS)
@@ -34,11 +35,15 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
-# late arrival of the rising edge of clock at a clock pin, or nothing
-proc late_arrival {pin corner clock} {
+# early and late arrival of the rising edge of clock at a clock pin, or nothing
+proc arrival_window {pin corner clock} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 2 $pin]
-  if {[regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} { return $late }
+  if {[regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} { return [list $early $late] }
   return ""
+}
+
+proc late_arrival {pin corner clock} {
+  lindex [arrival_window $pin $corner $clock] 1
 }
 
 # clock pins of each clock by kind: registers (clock gates apart), macros and hardened blocks
@@ -64,6 +69,10 @@ if {$level eq "block"} {
       lassign $key clock kind
       set times [lsort -real [lmap item $pins { late_arrival [lindex $item 0] $corner $clock }]]
       puts $figures [format "%s %s %s %d %.2f %.2f" $corner $clock $kind [llength $times] [lindex $times 0] [lindex $times end]]
+      if {$kind ne "register"} continue
+      set middles [lmap item $pins { tcl::mathop::/ [tcl::mathop::+ {*}[arrival_window [lindex $item 0] $corner $clock]] 2.0 }]
+      set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+      puts $figures [format "%s %s mean %d %.2f %.2f" $corner $clock [llength $middles] $mean $mean]
     }
   }
   close $figures

@@ -1,20 +1,20 @@
 # flat timing over both levels: each level's routed layout extracted on its own, the bank's wires
 # read once for each instance, and every mode and corner in a session of its own. It fails on
-# negative setup or hold slack in any of them; the bank's runs under each budget version only report.
+# negative setup or hold slack in any of them; the bank's runs under its own constraints only report.
 FLAT = $(BUILD)/flat
 FLAT_THREADS ?= 4
 FLAT_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 FLAT_TOP_STAGE ?= $(if $(wildcard $(TOP)/finish/stamp),finish,route)
 FLAT_MODES = func shift
 FLAT_CORNERS = SS FF
-FLAT_BANK_SDCS = $(BANK_SDC) constraints/stlb_bank.func.v2.sdc
+
 # The routed databases are taken as they stand and never rebuilt from here, so that flat timing
 # reads the layouts that exist. Their absolute paths match none of the levels' rules.
 FLAT_BANK_DB = $(abspath $(BANK)/finish/$(BANK_TOP).odb)
 FLAT_TOP_DB = $(abspath $(TOP)/$(FLAT_TOP_STAGE)/$(TOP_TOP).odb)
 FLAT_BANK_LEF = $(abspath $(TOP_BANK_LEF))
 FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
-FLAT_BANK_RUNS = $(foreach version,v1 v2,$(foreach corner,$(FLAT_CORNERS),bank_$(version)_$(corner)))
+FLAT_BANK_RUNS = $(foreach corner,$(FLAT_CORNERS),bank_$(corner))
 
 .PHONY: flat-timing
 
@@ -47,23 +47,23 @@ $(FLAT)/$(1)_$(2)/summary.rpt: $(FLAT_LEVELS) constraints/stlb.$(1).sdc flow/fla
 endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,$(mode),$(corner)))))
 
-# the routed bank alone under each budget version: $(call flat_bank_run,VERSION,SDC,CORNER)
+# the routed bank alone under its functional constraints: $(call flat_bank_run,CORNER)
 define flat_bank_run
-$(FLAT)/bank_$(1)_$(3)/summary.rpt: $(FLAT)/bank/$(BANK_TOP).spef $(2) flow/flat/bank_budget.tcl
+$(FLAT)/bank_$(1)/summary.rpt: $(FLAT)/bank/$(BANK_TOP).spef $(BANK_SDC) flow/flat/bank_budget.tcl
 	mkdir -p $$(@D)
-	$(flat_env) FLAT_CORNER=$(3) FLAT_REPORTS=$$(@D) SDC=$(2) \
+	$(flat_env) FLAT_CORNER=$(1) FLAT_REPORTS=$$(@D) SDC=$(BANK_SDC) \
 	  $(PNR) -exit flow/flat/bank_budget.tcl > $$(@D)/timing.log 2>&1 || (tail -n 20 $$(@D)/timing.log; exit 1)
 endef
-$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_bank_run,v1,$(BANK_SDC),$(corner))))
-$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_bank_run,v2,constraints/stlb_bank.func.v2.sdc,$(corner))))
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_bank_run,$(corner))))
 
-# the bank port table of the functional mode
-$(FLAT)/budget_table.rst: $(FLAT)/func_SS/summary.rpt $(FLAT)/func_FF/summary.rpt flow/flat/table.tcl
+# the bank port table of both modes
+$(FLAT)/budget_table.rst: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run)/summary.rpt) flow/flat/table.tcl
 	tclsh flow/flat/table.tcl $(FLAT) $@
 
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run)/summary.rpt) \
 	  $(foreach run,$(FLAT_BANK_RUNS),$(FLAT)/$(run)/summary.rpt) $(FLAT)/budget_table.rst
 	@echo "top stage: $$(cat $(FLAT)/top/stage)"
 	@cat $(foreach run,$(FLAT_RUNS) $(FLAT_BANK_RUNS),$(FLAT)/$(run)/summary.rpt)
+	@tail -n 4 $(FLAT)/budget_table.rst
 	@if grep -q "wns -" $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run)/summary.rpt); then \
 	  echo "flat timing: FAIL"; exit 1; else echo "flat timing: PASS"; fi

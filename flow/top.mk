@@ -15,13 +15,19 @@ TOP_MACRO_LIBS = $(TOP_BANK_LIB)
 TOP_BLACKBOXES = stlb_bank
 TOP_CLOCKS = clk apb_pclk
 
+# the specification's clock limits through both levels, in ps
+CLOCK_INSERTION_LIMIT ?= 650
+CLOCK_SKEW_LIMIT ?= 120
+
 # instance names, with or without escaped brackets: bank index, port stages and the clk reset synchronizer
 TOP_BANK_PATTERN = ^g_bank\\?\[([0-7])\\?\]\.u_bank
 TOP_PORT_STAGE_PATTERN = g_port\\?\[([0-7])\\?\]\.u_port_stage
 TOP_RESET_SYNC_PATTERN = ^u_hub\.u_reset_sync\.
+TOP_REPORT_PATTERN = ^u_hub\.u_response_return\.result_err_
 TOP_ENV = BANK_PATTERN='$(TOP_BANK_PATTERN)' PORT_STAGE_PATTERN='$(TOP_PORT_STAGE_PATTERN)' \
-	RESET_SYNC_PATTERN='$(TOP_RESET_SYNC_PATTERN)' BANK_VIEWS=$(TOP_BANK_VIEWS) \
-	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) BANK_RANGES=$(TOP_BANK_RANGES) SHIFT_SDC=$(TOP_SHIFT_SDC)
+	RESET_SYNC_PATTERN='$(TOP_RESET_SYNC_PATTERN)' REPORT_PATTERN='$(TOP_REPORT_PATTERN)' BANK_VIEWS=$(TOP_BANK_VIEWS) \
+	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) BANK_RANGES=$(TOP_BANK_RANGES) SHIFT_SDC=$(TOP_SHIFT_SDC) \
+	CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) ECO_PLAN=$(TOP_ECO_PLAN)
 
 TOP = $(BUILD)/top
 TOP_FLOORPLAN_TCL = flow/top/geometry.tcl flow/top/pins.tcl flow/top/pdn.tcl \
@@ -29,20 +35,30 @@ TOP_FLOORPLAN_TCL = flow/top/geometry.tcl flow/top/pins.tcl flow/top/pdn.tcl \
 
 $(eval $(call synth_stage,top,TOP_))
 $(eval $(call pnr_stage,top,TOP_,floorplan,flow/top/floorplan.tcl,$(TOP)/synth/$(TOP_TOP).v,$(TOP_FLOORPLAN_TCL)))
-$(eval $(call pnr_stage,top,TOP_,place,flow/top/place.tcl,$(TOP)/floorplan/$(TOP_TOP).odb,flow/top/geometry.tcl flow/top/pins.tcl flow/top/scan_stitch.tcl flow/top/reports.tcl))
+$(eval $(call pnr_stage,top,TOP_,place,flow/top/place.tcl,$(TOP)/floorplan/$(TOP_TOP).odb,flow/top/geometry.tcl flow/top/pins.tcl flow/top/scan_stitch.tcl \
+	flow/top/scan_enable.tcl flow/top/reports.tcl))
 
 # clock tree, routing and fill at SS and FF, with the bank's view of each corner
 TOP_BANK_RANGES = $(TOP)/clock_check/bank_ranges.txt
-TOP_CORNER_INPUTS = flow/top/corners.tcl flow/top/stage_reports.tcl $(TOP_BANK_VIEWS)/stlb_bank_FF.lib
+TOP_CORNER_INPUTS = flow/top/corners.tcl flow/top/session.tcl flow/top/stage_reports.tcl $(TOP_BANK_VIEWS)/stlb_bank_FF.lib
 $(eval $(call pnr_stage,top,TOP_,cts,flow/top/cts.tcl,$(TOP)/place/$(TOP_TOP).odb,$(TOP_CORNER_INPUTS) $(LAYOUT_SETTINGS) flow/top/geometry.tcl \
-	flow/top/clock_trunk.tcl $(TOP_BANK_RANGES)))
+	flow/top/clock_trunk.tcl flow/top/clock_balance.tcl $(TOP_BANK_RANGES)))
 $(eval $(call pnr_stage,top,TOP_,route,flow/top/route.tcl,$(TOP)/cts/$(TOP_TOP).odb,$(TOP_CORNER_INPUTS) $(LAYOUT_SETTINGS)))
 
 # scripted ECOs on the routed database: the banks' clk pins balanced on extracted wires, then hold
 # under the shift constraints
 TOP_SHIFT_SDC = constraints/stlb.shift.sdc
+TOP_ECO_PLAN = $(TOP)/eco_plan/plan.txt
 $(eval $(call pnr_stage,top,TOP_,eco,flow/top/eco.tcl,$(TOP)/route/$(TOP_TOP).odb,$(TOP_CORNER_INPUTS) $(LAYOUT_SETTINGS) \
-	$(TOP_BANK_RANGES)))
+	flow/top/clock_balance.tcl $(TOP_BANK_RANGES) $(TOP_ECO_PLAN)))
+
+# the ECO's plan of delay buffers at the banks' clk pins, from the routed wires
+$(TOP_ECO_PLAN): $(TOP)/route/$(TOP_TOP).odb flow/top/eco_plan.tcl flow/top/clock_balance.tcl flow/top/session.tcl \
+	  $(TOP_BANK_RANGES) $(TOP_CORNER_INPUTS)
+	mkdir -p $(@D)
+	$(call level_env,top,TOP_) STAGE_IN=$(TOP)/route/$(TOP_TOP) REPORTS=$(@D) \
+	  $(PNR) -exit flow/top/eco_plan.tcl > $(@D)/eco_plan.log 2>&1 || (tail -n 20 $(@D)/eco_plan.log; exit 1)
+	grep '^eco plan' $(@D)/eco_plan.log
 $(eval $(call pnr_stage,top,TOP_,shift_hold,flow/top/shift_hold.tcl,$(TOP)/eco/$(TOP_TOP).odb,$(TOP_CORNER_INPUTS) \
 	$(LAYOUT_SETTINGS) $(TOP_SHIFT_SDC)))
 $(eval $(call pnr_stage,top,TOP_,finish,flow/top/finish.tcl,$(TOP)/shift_hold/$(TOP_TOP).odb,$(TOP_CORNER_INPUTS)))
@@ -77,7 +93,7 @@ top-groute: $(TOP)/place/$(TOP_TOP).odb flow/top/groute.tcl
 
 # constraints and taps against the placed layout
 top-early: $(TOP)/place/$(TOP_TOP).def
-	$(SIGNOFF) run signoff/stlb.toml --early $<
+	$(SIGNOFF) run signoff/stlb.toml --early $< --out $(BUILD)/early/$(TOP_TOP)
 
 # floorplan and scan targets, after the floorplan and after placement
 top-check: $(TOP)/floorplan/$(TOP_TOP).def $(TOP)/place/$(TOP_TOP).def
@@ -107,15 +123,15 @@ top-equiv: $(TOP_NETLIST) $(TOP)/synth/$(TOP_TOP).v
 # clock insertion and skew through both levels on the routed layout: the bank's own ranges from
 # its routed database, added at each bank's clk pin to the top's arrivals, at SS and FF. The clock
 # trunk is balanced against the same ranges.
-CLOCK_INSERTION_LIMIT ?= 650
-CLOCK_SKEW_LIMIT ?= 120
 TOP_CLOCK_STAGE ?= $(if $(wildcard $(TOP)/finish/stamp),finish,route)
 TOP_CLOCK_CHECK = $(TOP)/clock_check
 .PHONY: top-clock-check
 
-$(TOP_BANK_RANGES): $(BANK)/finish/$(BANK_TOP).odb flow/check_clock_tree.tcl $(BANK_SDC)
+# The bank's ranges come from the views' constraints, whose clk port has no driving cell, since at
+# the top the trunk drives the pin.
+$(TOP_BANK_RANGES): $(BANK)/finish/$(BANK_TOP).odb flow/check_clock_tree.tcl $(BANK_VIEW_SDC)
 	mkdir -p $(@D)
-	THREADS=$(THREADS) MACRO_LEFS="$(BANK_MACRO_LEFS)" MACRO_LIBS="$(BANK_MACRO_LIBS)" SDC=$(BANK_SDC) \
+	THREADS=$(THREADS) MACRO_LEFS="$(BANK_MACRO_LEFS)" MACRO_LIBS="$(BANK_MACRO_LIBS)" SDC=$(BANK_VIEW_SDC) \
 	  CHECK_LEVEL=block CHECK_DB=$(BANK)/finish/$(BANK_TOP).odb CHECK_FIGURES=$@.new \
 	  $(PNR) -exit flow/check_clock_tree.tcl > $(@D)/bank.log 2>&1 || (tail -n 20 $(@D)/bank.log; exit 1)
 	$(call keep_if_same,$@)

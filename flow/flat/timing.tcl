@@ -179,27 +179,46 @@ dict for {bank pins} $inside {
   }
 }
 
-# scan_en is held by case analysis in every mode and has no delay at the top, so only its delay
-# from the top's port to each bank is recorded, with the port given a zero delay
-unset_case_analysis [get_ports scan_en]
-set_input_delay 0 -clock clk [get_ports scan_en]
+close $figures
+
+# worst path of each port group in each instance, both ways
+set groups [open $reports/groups.rpt w]
 dict for {bank pins} $inside {
-  set early {}
-  set late {}
-  foreach leaf [lindex [dict get $pins scan_en] 2] {
-    with_output_to_variable text [list report_arrival -digits 3 $leaf]
-    set window [clk_window $text]
-    if {[llength $window]} {
-      lappend early [lindex $window 0]
-      lappend late [lindex $window 1]
+  set by_group {}
+  dict for {name item} $pins {
+    lassign $item group direction leaves
+    dict lappend by_group $group $bank/$name
+  }
+  dict for {group names} $by_group {
+    foreach delay {max min} {
+      puts $groups "== $bank $group $delay"
+      with_output_to_variable text [list report_checks -path_delay $delay -through [get_pins $names] -digits 1]
+      puts $groups $text
     }
   }
-  if {[llength $early]} {
-    puts $figures [format "port_delay %s %s %s scan_en %.1f %.1f" $mode $corner $bank \
-      [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early]]
+}
+close $groups
+
+# worst paths inside the hub and inside each bank, register to register
+set clock_pins {}
+set data_pins {}
+foreach {kind option} {clock_pins -clock_pins data_pins -data_pins} {
+  foreach pin [all_registers $option] {
+    set owner hub
+    regexp {^(g_bank\[[0-7]\]\.u_bank)/} [get_full_name $pin] -> owner
+    dict lappend $kind $owner $pin
   }
 }
-close $figures
+foreach delay {max min} {
+  set file [open $reports/inside_$delay.rpt w]
+  foreach owner [concat hub $banks] {
+    puts $file "== $owner"
+    with_output_to_variable text [list report_checks -path_delay $delay -from [dict get $clock_pins $owner] \
+      -to [dict get $data_pins $owner] -group_path_count 3 -digits 1]
+    puts $file $text
+  }
+  close $file
+}
 
 set file [open $reports/summary.rpt]
 puts [read -nonewline $file]

@@ -3,8 +3,8 @@
 # the pin, then one buffer in each channel along the middle of the die, west and east, which drives
 # the next channel and the bank whose pin lies on its channel. Its nets are twice as wide and apart,
 # which shortens each hop. The trunk and the register tree are then balanced by measurement at SS,
-# so that the middle of each bank's own register arrivals, as measured on the bank's routed layout, meets
-# mean of the top's register arrivals. Nearer banks get delay buffers at the pin.
+# so that the mean of each bank's registers, as measured on the bank's routed layout, meets the mean
+# of the top's registers. Nearer banks get delay buffers at the pin.
 source flow/top/geometry.tcl
 set db [ord::get_db]
 proc um {value} { ord::microns_to_dbu $value }
@@ -57,84 +57,53 @@ detailed_placement
 
 set_propagated_clock [all_clocks]
 
-# the bank's own late arrivals at SS from its routed layout, first and last over its registers and
-# SRAMs, as the clock tree check measures them, and the middle of its registers alone
-set inside_first {}
-set inside_last {}
-set file [open $::env(BANK_RANGES)]
-while {[gets $file line] >= 0} {
-  lassign $line corner clock kind count first last
-  if {$corner ne "SS"} continue
-  lappend inside_first $first
-  lappend inside_last $last
-  if {$kind eq "register"} { set inside_registers [expr {($first + $last) / 2}] }
-}
-close $file
-set inside_first [tcl::mathfunc::min {*}$inside_first]
-set inside_last [tcl::mathfunc::max {*}$inside_last]
+source flow/top/clock_balance.tcl
 
-# late arrival at SS of a clock pin of a clock
-proc clock_arrival {pin {clock clk}} {
-  with_output_to_variable text [list report_arrival -scene SS -digits 2 $pin]
-  if {![regexp "\\($clock \\^\\) r (\[0-9.-\]+):(\[0-9.-\]+)" $text -> early late]} { return "" }
-  return $late
-}
-
-# the top's first and last register arrival and their mean, and each bank's first arrival, the
-# middle of its registers and its last arrival inside
+# the top's register mean at SS and each bank's register mean, on estimated wires
 proc trunk_measure {} {
-  global bank_pins inside_first inside_last inside_registers
+  global bank_pins register_pins
   estimate_parasitics -placement
-  set times {}
-  foreach pin [all_registers -clock_pins] {
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {$master eq "stlb_bank" || [string match ICG* $master]} continue
-    set late [clock_arrival $pin]
-    if {$late ne ""} { lappend times $late }
-  }
-  set times [lsort -real $times]
-  set banks {}
-  foreach iterm $bank_pins {
-    set arrival [clock_arrival [get_pins [[$iterm getInst] getName]/clk]]
-    lappend banks [list [expr {$arrival + $inside_first}] [expr {$arrival + $inside_registers}] \
-      [expr {$arrival + $inside_last}]]
-  }
-  list [lindex $times 0] [lindex $times end] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $banks
+  set mean [register_mean $register_pins SS]
+  set banks [lmap iterm $bank_pins {
+    expr {[clock_middle [get_pins [[$iterm getInst] getName]/clk] SS] + [bank_mean SS]}
+  }]
+  list $mean $banks
 }
 
 # Port budgets count from the mean clock arrival over every register, the banks' included in flat
-# timing. The banks' registers must therefore arrive at the mean of the top's own, and the register
-# tree starts later while the latest bank, undelayed, is still past that mean.
+# timing, while the top's own timing counts from its own registers alone. The banks' register
+# means must therefore meet the top's, and the register tree starts later while the latest bank,
+# undelayed, is still past that mean.
+set register_pins [top_register_pins]
 set step_limit 12
-lassign [trunk_measure] first last mean banks
-puts [format "clock trunk: registers %.1f to %.1f ps, mean %.1f ps, bank register middles %s ps" $first $last \
-  $mean [join [lmap bank $banks { format %.1f [lindex $bank 1] }] " "]]
+lassign [trunk_measure] mean banks
+puts [format "clock trunk: register mean %.1f ps, bank register means %s ps" $mean \
+  [join [lmap bank $banks { format %.1f $bank }] " "]]
 set register_root [lsearch -all -inline -not -exact \
   [lmap iterm [$clock_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] \
   [[$block findInst clk_trunk_root] findITerm A]]
 set register_loads [lmap iterm $register_root { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
 set steps 0
-while {[tcl::mathfunc::max {*}[lmap bank $banks { lindex $bank 1 }]] > $mean + 4.0 && $steps < $step_limit} {
+while {[tcl::mathfunc::max {*}$banks] > $mean + 4.0 && $steps < $step_limit} {
   insert_buffer -buffer_cell $delay_cell -load_pins $register_loads -buffer_name clk_register_delay \
     -net_name clk_register_delay_net -location [list $pin_x [expr {$core_low + 3.0}]]
-  lassign [trunk_measure] first last mean banks
+  lassign [trunk_measure] mean banks
   incr steps
 }
-puts [format "clock trunk: %d delay buffers ahead of the register tree, registers %.1f to %.1f ps, mean %.1f ps" \
-  $steps $first $last $mean]
+puts [format "clock trunk: %d delay buffers ahead of the register tree, register mean %.1f ps" $steps $mean]
 
-# then each bank waits, one delay buffer at its pin at a time, for the top's register mean. A buffer that would take it past that comes out again, since
-# padded branches came out slower once routed than on these estimates.
-set target $mean
+# Then each bank waits, one delay buffer at its pin at a time, for the top's register mean. A
+# buffer that would take it past that comes out again, since padded branches came out slower once
+# routed than on these estimates; the ECO stage trims the rest on extracted wires.
 foreach pin $bank_pins k {0 1 2 3 4 5 6 7} {
   set steps 0
   set name [[$pin getInst] getName]/clk
   lassign [$pin getAvgXY] found x y
-  while {[lindex $banks $k 1] < $target && $steps < $step_limit} {
+  while {[lindex $banks $k] < $mean && $steps < $step_limit} {
     insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] -buffer_name clk_bank_delay_$k \
       -net_name clk_bank_delay_net_$k -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    lassign [trunk_measure] first last mean banks
-    if {[lindex $banks $k 1] > $target + 2.0} {
+    lassign [trunk_measure] mean banks
+    if {[lindex $banks $k] > $mean + 2.0} {
       set buffer [[[$pin getNet] getFirstOutput] getInst]
       set feed [[$buffer findITerm A] getNet]
       set spare [$pin getNet]
@@ -142,13 +111,13 @@ foreach pin $bank_pins k {0 1 2 3 4 5 6 7} {
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $spare
       $pin connect $feed
-      lassign [trunk_measure] first last mean banks
+      lassign [trunk_measure] mean banks
       break
     }
     incr steps
   }
-  puts [format "clock trunk: bank %d, %d delay buffers, %.1f to %.1f ps, registers %.1f against %.1f" $k $steps \
-    [lindex $banks $k 0] [lindex $banks $k 2] [lindex $banks $k 1] $target]
+  puts [format "clock trunk: bank %d, %d delay buffers, register mean %.1f against %.1f ps" $k $steps \
+    [lindex $banks $k] $mean]
 }
 
 # In shift mode both clocks come from the one shift clock, and the crossings between them are timed
@@ -166,7 +135,7 @@ set apb_pins [lmap pin [all_registers -clock_pins] {
 proc apb_mean {} {
   global apb_pins
   estimate_parasitics -placement
-  set times [lmap pin $apb_pins { clock_arrival $pin apb_pclk }]
+  set times [lmap pin $apb_pins { tcl::mathop::/ [tcl::mathop::+ {*}[clock_window $pin SS apb_pclk]] 2.0 }]
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 set apb_arrival [apb_mean]

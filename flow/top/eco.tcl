@@ -1,85 +1,51 @@
-source flow/top/corners.tcl
-define_corners SS FF
-read_corner SS -corner SS
-read_corner FF -corner FF
-read_db $::env(STAGE_IN).odb
-set ::clock_tree_built 1
-source flow/common/timing.tcl
-set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
-set reports $::env(REPORTS)
-set block [ord::get_db_block]
-source $::env(LAYOUT_SETTINGS)
+source flow/top/session.tcl
+source flow/top/clock_balance.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
-# The clock trunk was balanced on estimated wires, and the routed trunk reaches the far banks
-# sooner than estimated. Banks whose first clock pin inside (an SRAM) now comes more than the skew
-# goal before the latest register of either level get delay buffers at their clk pin, measured on
-# the routed wires. The goal keeps 20 ps of the specification's 120 ps in hand.
-set skew_goal 100.0
+# The clock trunk was balanced on estimated wires, and the routed trunk and register tree come out
+# apart from those estimates. The plan made on the routed wires gives each bank's clk pin delay
+# buffers to add, or to take out of the chain that the clock tree stage put there.
 set delay_cell BUFx4_ASAP7_75t_L
-set step_limit 6
-
-set inside_first {}
-set inside_last {}
-set file [open $::env(BANK_RANGES)]
-while {[gets $file line] >= 0} {
-  lassign $line corner clock kind count first last
-  if {$corner ne "SS"} continue
-  lappend inside_first $first
-  lappend inside_last $last
-}
-close $file
-set inside_first [tcl::mathfunc::min {*}$inside_first]
-set inside_last [tcl::mathfunc::max {*}$inside_last]
-
-proc clock_arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene SS -digits 2 $pin]
-  if {![regexp {\(clk \^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late]} { return "" }
-  return $late
+set corners {SS FF}
+set register_pins [top_register_pins]
+set top_mean [dict create]
+foreach corner $corners {
+  dict set top_mean $corner [register_mean $register_pins $corner]
 }
 
-set bank_pins {}
-set register_last 0.0
-foreach pin [all_registers -clock_pins] {
-  set master [get_property [get_cells -of_objects $pin] ref_name]
-  if {[string match ICG* $master]} continue
-  if {$master eq "stlb_bank"} {
-    lappend bank_pins [get_full_name $pin]
-    continue
-  }
-  set late [clock_arrival $pin]
-  if {$late ne "" && $late > $register_last} { set register_last $late }
-}
-proc latest_sink {} {
-  global bank_pins register_last inside_last
-  set last $register_last
-  foreach pin $bank_pins {
-    set last [expr {max($last, [clock_arrival $pin] + $inside_last)}]
-  }
-  return $last
+proc offsets {pin} {
+  global corners top_mean
+  join [lmap corner $corners { format "%s %+.1f" $corner [bank_offset $pin $corner [dict get $top_mean $corner]] }] ", "
 }
 
 global_route -start_incremental
 set touched {}
-set earliest [expr {[latest_sink] - $skew_goal}]
-foreach pin $bank_pins {
-  set steps 0
+set file [open $::env(ECO_PLAN)]
+while {[gets $file line] >= 0} {
+  lassign $line pin count
   set iterm [sta::sta_to_db_pin [get_pins $pin]]
   lassign [$iterm getAvgXY] found x y
-  set start [clock_arrival $pin]
   set feed [$iterm getNet]
-  while {[clock_arrival $pin] + $inside_first < $earliest && $steps < $step_limit} {
-    incr steps
-    set suffix [string map {. _ / _ [ _ ] _} $pin]_$steps
+  for {set step 0} {$step < $count} {incr step} {
+    set suffix [string map {. _ / _ [ _ ] _} $pin]_[expr {$step + 1}]
     insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] -buffer_name clk_eco_delay_$suffix \
       -net_name clk_eco_delay_net_$suffix -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    set earliest [expr {[latest_sink] - $skew_goal}]
   }
-  if {$steps > 0} { lappend touched $feed }
-  puts [format "eco: %s %.1f ps, %d delay buffers, now %.1f ps, earliest allowed %.1f ps" $pin $start $steps \
-    [clock_arrival $pin] [expr {$earliest - $inside_first}]]
+  for {set step 0} {$step > $count} {incr step -1} {
+    set spare [$iterm getNet]
+    set buffer [[$spare getFirstOutput] getInst]
+    set upstream [[$buffer findITerm A] getNet]
+    $iterm disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $spare
+    $iterm connect $upstream
+  }
+  if {$count > 0} { lappend touched $feed }
+  if {$count < 0} { lappend touched [$iterm getNet] }
+  puts [format "eco: %s, %+d delay buffers" $pin $count]
 }
-foreach net $touched {
+close $file
+foreach net [lsort -unique $touched] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 if {[llength [get_cells -quiet clk_eco_delay_*]]} { set_dont_touch [get_cells clk_eco_delay_*] }
@@ -87,11 +53,30 @@ detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 
-# Repair on the new wires with 8 ps of hold and 10 ps of setup in hand: placement alone moved the
-# last setup slack from +25 to +1 ps between two runs, and flat timing reads hold at the ports about
-# 12 ps below the top's own timing.
-repair_on_routed_wires $platform/rcx_patterns.rules 8 10
+# Hold at the clk outputs without the credit of a shared clock path. The top's own timing counts
+# port delays from a hub register and removes the pessimism of the clock path that this register
+# shares with the port's register. Flat timing counts them from a register inside a bank, and an
+# integrator from one outside the block, and neither shares that path. At FF, flat timing read the
+# core outputs 28 ps below the top's own timing (19 ps of shared path and 8 ps between the two
+# reference registers' late arrivals), so the repair below sees the outputs' min delays 30 ps
+# tighter than the constraints give them, and the constraints' values return after it.
+proc port_hold_delays {margin} {
+  global clk_outside
+  set outputs [get_ports -filter "direction == output" {core* walk_* fill_* inv_*}]
+  set_output_delay {*}$clk_outside -min [expr {-$margin}] $outputs
+}
+if {![info exists clk_outside]} { set clk_outside [at_mean_arrival clk] }
+
+# Repair on the new wires with 5 ps of hold and 10 ps of setup in hand: placement alone moved the
+# last setup slack from +25 to +1 ps between two runs.
+port_hold_delays 30
+repair_on_routed_wires $platform/rcx_patterns.rules 5 10
+port_hold_delays 0
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+foreach line [split [read [set file [open $::env(ECO_PLAN)]]] "\n"] {
+  if {[llength $line]} { puts "eco: [lindex $line 0] register mean against the top's [offsets [lindex $line 0]]" }
+}
+close $file
 set stage eco
 source flow/top/stage_reports.tcl
 

@@ -1,11 +1,4 @@
-source flow/top/corners.tcl
-define_corners SS FF
-read_corner SS -corner SS
-read_corner FF -corner FF
-read_db $::env(STAGE_IN).odb
-set ::clock_tree_built 1
-source flow/common/timing.tcl
-set reports $::env(REPORTS)
+source flow/top/session.tcl
 
 # fill the rows of both flavours; filler cells only, since decaps placed after routing can break
 # spacing to wires

@@ -1,13 +1,4 @@
-source flow/top/corners.tcl
-define_corners SS FF
-read_corner SS -corner SS
-read_corner FF -corner FF
-read_db $::env(STAGE_IN).odb
-set ::clock_tree_built 1
-source flow/common/timing.tcl
-set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
-set reports $::env(REPORTS)
-source $::env(LAYOUT_SETTINGS)
+source flow/top/session.tcl
 
 # the banks' clock trunk stays on M6 and M7
 route_nets_on_layers M6-M7 [lmap net [[ord::get_db_block] getNets] {

@@ -1,21 +1,11 @@
-source flow/top/corners.tcl
-define_corners SS FF
-read_corner SS -corner SS
-read_corner FF -corner FF
-read_db $::env(STAGE_IN).odb
-set ::clock_tree_built 1
-
 # In shift mode both clocks come from the one shift clock, so the crossings and the scan steps
-# between clk and apb_pclk registers have a hold check that the functional constraints leave out.
-# Hold is repaired here with both modes loaded, so that no repair takes setup slack from the
-# functional mode.
+# between clk and apb_pclk registers have a hold check that the functional constraints leave out,
+# as has the scan enable. Hold is repaired here with both modes loaded, so that no repair takes
+# setup slack from the functional mode.
 set ::timing_modes [list func $::env(SDC) shift $::env(SHIFT_SDC)]
-source flow/common/timing.tcl
+source flow/top/session.tcl
 define_scene SS_shift -mode shift -liberty [corner_files SS]
 define_scene FF_shift -mode shift -liberty [corner_files FF]
-set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
-set reports $::env(REPORTS)
-source $::env(LAYOUT_SETTINGS)
 
 repair_hold_on_routed_wires $platform/rcx_patterns.rules 2
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
