@@ -8,8 +8,9 @@ include flow/top.mk
 -include model/murphi/model.mk
 include flow/checks.mk
 include flow/flat.mk
+include flow/views.mk
 
-.PHONY: all synth place function-bank function-top layout-bank layout-top ci ci-steps clean
+.PHONY: all synth place function-bank function-top layout-bank layout-top ci clean
 
 all: place
 
@@ -17,10 +18,10 @@ all: place
 # RTL freeze on) and mutants
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function-bank:
-	$(SIGNOFF) run signoff/stlb_bank.toml --only $(FUNCTION_CHECKS) -j 4 --out $(BUILD)/ci/stlb_bank.function
+	$(SIGNOFF) run signoff/stlb_bank.toml --only $(FUNCTION_CHECKS) -j 3 --out $(BUILD)/ci/stlb_bank.function
 
 function-top:
-	$(SIGNOFF) run signoff/stlb.toml --only $(FUNCTION_CHECKS) -j 4 --out $(BUILD)/ci/stlb.function
+	$(SIGNOFF) run signoff/stlb.toml --only $(FUNCTION_CHECKS) -j 3 --out $(BUILD)/ci/stlb.function
 
 # sign-off's checks of the routed layouts: legal placement and macros, supplies, routing and slack.
 # The constraints' checks run in the early runs of both levels.
@@ -31,36 +32,91 @@ layout-bank: $(BANK)/finish/$(BANK_TOP).gds
 layout-top: $(TOP)/finish/$(TOP_TOP).gds
 	$(SIGNOFF) run signoff/stlb.toml --only $(LAYOUT_CHECKS) -j 4 --out $(BUILD)/ci/stlb.layout
 
-# Continuous integration. The function checks run beside the flow, which builds both levels to GDS
-# and then runs every check of the layouts. A project check whose step name stands as a key in
-# signoff/pending is reported open rather than failed.
-CI_FUNCTION_STEPS = function-top function-bank
-CI_FLOW_STEPS = bank-gds bank-views bank-check bank-early bank-equiv \
-	top-gds top-check top-early top-equiv top-clock-check \
-	layout-bank layout-top flat-timing scan-check-bank scan-check-top xcheck slvt-check util-check
+# Continuous integration. Every step runs once, with its log and result in $(CI)/steps, and make
+# runs steps side by side where none needs another's products: the function checks and the
+# four-state run from the start, beside the bank and then the top, whose checks follow each level's
+# GDS. A project check whose step name stands as a key in signoff/pending is reported open rather
+# than failed.
 CI = $(BUILD)/ci
+CI_JOBS ?= 5
+CI_STEPS = function-top function-bank xcheck \
+	bank-gds bank-netlist bank-views bank-check bank-early bank-equiv layout-bank scan-check-bank \
+	top-gds top-netlist top-check top-early top-equiv top-clock-check layout-top flat-timing scan-check-top \
+	slvt-check util-check
+ci_result = $(CI)/steps/$(1).result
 
-ci-steps:
-	@mkdir -p $(CI); : > $(CI)/$(GROUP).results; \
-	for step in $(STEPS); do \
-	  echo "== $$step"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then result=PASS; \
-	  elif grep -q "^$$step[[:space:]]" signoff/pending 2>/dev/null; then result=OPEN; \
-	  else result=FAIL; fi; \
-	  echo "$$result $$step $$(( $$(date +%s) - start )) s" | tee -a $(CI)/$(GROUP).results; \
-	done
+$(CI)/steps/%.result:
+	@mkdir -p $(@D); start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $* > $(CI)/steps/$*.log 2>&1; then result=PASS; \
+	elif grep -q "^$*[[:space:]]" signoff/pending 2>/dev/null; then result=OPEN; \
+	else result=FAIL; fi; \
+	echo "$$result $* $$(( $$(date +%s) - start )) s" | tee $@
+
+# the order between steps: each after the steps whose products it reads
+$(foreach step,bank-netlist bank-views bank-check bank-early layout-bank,$(call ci_result,$(step))): $(call ci_result,bank-gds)
+$(foreach step,bank-equiv scan-check-bank,$(call ci_result,$(step))): $(call ci_result,bank-netlist)
+$(call ci_result,top-gds): $(call ci_result,bank-views)
+$(foreach step,top-netlist top-check top-early top-clock-check layout-top flat-timing slvt-check util-check,\
+	$(call ci_result,$(step))): $(call ci_result,top-gds)
+$(foreach step,top-equiv scan-check-top,$(call ci_result,$(step))): $(call ci_result,top-netlist) $(call ci_result,bank-netlist)
 
 ci:
-	@mkdir -p $(CI)
-	@$(MAKE) --no-print-directory ci-steps GROUP=function STEPS="$(CI_FUNCTION_STEPS)" > $(CI)/function.log 2>&1 & \
-	$(MAKE) --no-print-directory ci-steps GROUP=flow STEPS="$(CI_FLOW_STEPS)" > $(CI)/flow.log 2>&1; \
-	wait
-	@for group in function flow; do echo "== $$group"; grep -v '^PASS' $(CI)/$$group.log | tail -n 60; done
-	@cat $(CI)/function.results $(CI)/flow.results
-	@pass=$$(cat $(CI)/*.results | grep -c '^PASS'); open=$$(cat $(CI)/*.results | grep -c '^OPEN'); \
-	fail=$$(cat $(CI)/*.results | grep -c '^FAIL'); \
+	@rm -rf $(CI)/steps; mkdir -p $(CI)/steps
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) $(foreach step,$(CI_STEPS),$(call ci_result,$(step))) \
+	  > $(CI)/schedule.log 2>&1 || true
+	@for step in $(CI_STEPS); do \
+	  test -f $(call ci_result,$$step) || echo "FAIL $$step no result" > $(call ci_result,$$step); \
+	  if ! grep -q '^PASS' $(call ci_result,$$step); then echo "== $$step"; tail -n 30 $(CI)/steps/$$step.log; fi; \
+	done
+	@cat $(foreach step,$(CI_STEPS),$(call ci_result,$(step)))
+	@pass=$$(cat $(CI)/steps/*.result | grep -c '^PASS'); open=$$(cat $(CI)/steps/*.result | grep -c '^OPEN'); \
+	fail=$$(cat $(CI)/steps/*.result | grep -c '^FAIL'); \
 	echo "$$pass passed, $$fail failed"; echo "open (listed in signoff/pending): $$open"; \
 	test $$fail -eq 0
+
+# Sign-off from a clean checkout. Both levels are built to GDS with their views and the top's ECO
+# stages, then each level's whole sign-off run is recorded, the bank first, since the top's levels
+# check reads the bank's report under $(SIGNOFF_OUT). The content hashes of the bank's GDS, LEF and
+# Liberty are kept with its run, and the top's run must find the same files. The project's own
+# checks follow. One line a check; the target fails on any failure.
+SIGNOFF_OUT = $(BUILD)/signoff
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OWN_CHECKS = bank-check top-check scan-check-bank scan-check-top xcheck flat-timing top-clock-check \
+	slvt-check util-check
+BANK_SIGNED_FILES = $(BANK)/finish/$(BANK_TOP).gds $(BANK)/views/$(BANK_TOP).lef \
+	$(foreach corner,$(BANK_VIEW_CORNERS),$(BANK)/views/$(BANK_TOP)_$(corner).lib)
+.PHONY: signoff signoff-bank signoff-top signoff-own bank-unchanged
+
+signoff-bank: bank-gds bank-views
+	@mkdir -p $(SIGNOFF_OUT)
+	sha256sum $(BANK_SIGNED_FILES) > $(SIGNOFF_OUT)/$(BANK_TOP).sha256
+	$(SIGNOFF) run signoff/stlb_bank.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(BANK_TOP) \
+	  > $(SIGNOFF_OUT)/$(BANK_TOP).log 2>&1; status=$$?; grep -v '^ *note:' $(SIGNOFF_OUT)/$(BANK_TOP).log; exit $$status
+
+# the bank's files as its sign-off run found them
+bank-unchanged:
+	@sha256sum --quiet -c $(SIGNOFF_OUT)/$(BANK_TOP).sha256 && echo "bank unchanged since its sign-off"
+
+signoff-top: top-gds bank-unchanged
+	$(SIGNOFF) run signoff/stlb.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP_TOP) \
+	  > $(SIGNOFF_OUT)/$(TOP_TOP).log 2>&1; status=$$?; grep -v '^ *note:' $(SIGNOFF_OUT)/$(TOP_TOP).log; exit $$status
+
+signoff-own:
+	@failed=0; for check in $(SIGNOFF_OWN_CHECKS) bank-unchanged; do \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then result=PASS; \
+	  elif grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null; then result=OPEN; \
+	  else result=FAIL; failed=1; fi; \
+	  echo "$$result $$check" | tee -a $(SIGNOFF_OUT)/own.results; \
+	done; exit $$failed
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/own.results
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-bank || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	echo "== summary"; grep -h '^SIGNOFF\|^[A-Z]* ' $(SIGNOFF_OUT)/$(BANK_TOP).log $(SIGNOFF_OUT)/$(TOP_TOP).log \
+	  | grep -v '^PASS\|^N/A' ; cat $(SIGNOFF_OUT)/own.results; exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -38,7 +38,7 @@ $(BANK)/place/$(BANK_TOP).png: $(BANK)/place/$(BANK_TOP).def flow/common/picture
 
 # constraints and taps against the placed layout
 bank-early: $(BANK)/place/$(BANK_TOP).def
-	$(SIGNOFF) run signoff/stlb_bank.toml --early $<
+	$(SIGNOFF) run signoff/stlb_bank.toml --early $< --out $(BUILD)/early/$(BANK_TOP)
 
 # floorplan and scan targets, at the floorplan and after placement
 BANK_CHECK_ENV = MACRO_LEFS="$(BANK_MACRO_LEFS)" TOP_LAYER=$(BANK_TOP_LAYER) SCAN_CHAINS=$(BANK_SCAN_CHAINS) \
