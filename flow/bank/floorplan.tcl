@@ -22,26 +22,18 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [dbu_area $master]}]
 }
 
-# outline at the target utilization. The height is a whole number of rows and 1.08 um past a
-# multiple of 2.16 um, which keeps the pins of the flipped north SRAMs on the M4 tracks.
-# A bank too small to fill two SRAM pairs' width at full height gets lower instead.
-set utilization 0.62
-set area [expr {$cell_area + $macro_area}]
-set height 139.32
-set width [expr {ceil($area / $utilization / $height / 0.432) * 0.432}]
-set sram_width 16.72
-set sram_height 42.0
-set channel 10.08
-set pair_width [expr {2 * $sram_width + $channel}]
-set least_width [expr {ceil((2 * $pair_width + 4.32) / 0.432) * 0.432}]
-if {$width < $least_width} {
-  set width $least_width
-  set height [expr {round(($area / $utilization / $width - 1.08) / 2.16) * 2.16 + 1.08}]
-}
+# The outline is frozen at RTL freeze. It was derived from the synthesized area at 62%
+# utilization, with a height of whole rows 1.08 um past a multiple of 2.16 um, which keeps the
+# pins of the flipped north SRAMs on the M4 tracks (Floorplan, Outline). What it gives now is
+# reported beside it.
+set width 91.584
+set height 135.0
+set utilization [expr {($cell_area + $macro_area) / $width / $height}]
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $width $height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" $cell_area \
+  $macro_area $width $height [expr {100 * $utilization}]]
 
 # SRAM pairs, one for each way: tag west, data east, facing each other across a pin channel.
 # The west SRAM is mirrored so that both pin edges face the channel. South pairs stand upright;

@@ -19,14 +19,15 @@ foreach inst [$block getInsts] {
 }
 
 # strip, west to east: west end, W4 to W1, hub, E1 to E4, with a channel between partitions.
-# The core is as tall as the bank, and the hub as wide as the top's cells need at the target
-# utilization. Every width is a whole number of sites, so every edge stays on the site grid.
+# The core is as tall as the bank. The outline is frozen at RTL freeze, with the hub as wide as
+# the top's cells needed at 62% utilization then (Floorplan, Outline); what it gives now is
+# reported. Every width is a whole number of sites, so every edge stays on the site grid.
 set bank_master [$db findMaster stlb_bank]
 set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 set channel 11.988
-set utilization 0.62
-set hub_width [expr {ceil($cell_area / $utilization / $bank_height / 0.432) * 0.432}]
+set hub_width 112.752
+set utilization [expr {$cell_area / $hub_width / $bank_height}]
 
 set slots {}
 set x $channel
@@ -52,8 +53,11 @@ source $platform/openRoad/make_tracks.tcl
 odb::dbTrackGrid_destroy [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
 make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset [expr {fmod($margin + 0.012, 0.048)}] -y_pitch 0.048
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
-puts [format "floorplan: hub cells %.1f um2, hub %.3f um wide at x %.3f, die %.3f x %.3f um" \
-  $cell_area $hub_width $hub_x $width $die_height]
+puts [format "floorplan: hub cells %.1f um2, hub %.3f um wide at x %.3f (%.1f%% of its area), die %.3f x %.3f um" \
+  $cell_area $hub_width $hub_x [expr {100 * $utilization}] $width $die_height]
+if {abs($width - 953.316) > 0.001 || abs($hub_x - 426.276) > 0.001} {
+  error "floorplan: die width $width um or hub x $hub_x um is off the frozen outline"
+}
 
 # banks by index, west to east: 0 to 3 are W4 to W1, mirrored so that their interface edge
 # faces the hub, and 4 to 7 are E1 to E4
