@@ -21,14 +21,13 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# scan enable, timed as data: the chains switch between shift and capture within one shift
-# period. Its budget leaves 1000 ps of the top's distribution behind the top's port at 4000 ps.
-set_input_delay {*}$outside -max 5000 [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
+# Scan enable and chain inputs. scan_en is timed as data, because the chains switch between shift
+# and capture within one shift period. Some top chains start at a bank's scan_in. Both budgets
+# leave the top 1000 ps from its own port at 4000 ps.
+set_input_delay {*}$outside -max 5000 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 
-# scan chains
-set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+# scan chain outputs
 set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 

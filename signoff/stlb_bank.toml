@@ -83,8 +83,8 @@ output_ns = [0.02, 0.65]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
-# shift mode: every port 0 to 4000 ps, and scan_en 5000 ps, which leaves the top 1000 ps to
-# distribute it behind the top's own port at 4000 ps
+# shift mode: every port 0 to 4000 ps, and scan_en and scan_in 5000 ps, which leaves the top
+# 1000 ps behind its own port at 4000 ps
 [[timing.port]]
 name = "*"
 modes = ["shift"]
@@ -95,6 +95,14 @@ load_ff = 5
 
 [[timing.port]]
 name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 4.0]
