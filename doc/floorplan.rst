@@ -82,15 +82,31 @@ skew over both levels at most 120 ps. The split is about 350 ps in the top
 and 300 ps in the bank, with the near banks' branches delayed to match the
 far ones. SRAM clock pins hang on the register tree.
 
-The trunk is balanced at the clock tree stage on estimated wires, against the
-bank's own arrival ranges measured on its routed layout. The routed trunk runs
-on wide M6 and M7 wires and reaches the far banks sooner than that estimate,
-by up to 50 ps on the first routes. A scripted ECO on the routed database
-(``flow/top/eco.tcl``) therefore times each bank's ``clk`` pin on extracted
-wires and adds delay buffers at the pin of any bank whose SRAMs would
-otherwise be clocked more than 100 ps before the latest register of either
-level. The remaining 20 ps of the skew limit cover the difference between the
-flow's extraction and sign-off's.
+Port budgets count from the mean clock arrival at the registers. In flat
+timing that mean is taken over the registers of both levels, nearly two
+thirds of them inside the banks, while the top's own timing, which sees each
+bank as a timing model, takes it over the top's registers alone. The two
+means agree only when each bank's registers arrive, on average, with the
+top's. The trunk is therefore balanced so that the mean of each bank's
+registers, from the bank's routed layout with its ``clk`` pin at 0, added to
+the arrival at the pin, meets the mean of the top's registers. Each register
+counts midway between its early and late arrival, as the port budgets count
+it. A bank's figures come from its views' constraints, whose ``clk`` port has
+no driving cell, because at the top the trunk drives that pin.
+
+The clock tree stage balances on estimated wires, one delay buffer at a time
+at each bank's pin. The routed trunk and register tree come out apart from
+those estimates, by up to 40 ps, so a scripted ECO on the routed database
+plans each bank again on extracted wires (``flow/top/eco_plan.tcl``): one
+buffer more or one fewer at its pin while that brings its mean nearer the
+top's, summed over SS and FF, then more where a bank's SRAMs would be clocked
+more than 100 ps before the latest sink of either level. The ECO stage
+(``flow/top/eco.tcl``) makes those changes within an incremental route. One
+buffer moves a bank by about 24 ps at SS and 14 ps at FF, so a single bank
+stays up to 12 ps from the top's mean, while the mean over the eight banks
+falls within 2 ps of it. The remaining 20 ps of the skew limit cover the
+repair that follows and the difference between the flow's extraction and
+sign-off's.
 
 In shift mode both clocks come from one shift clock, so the crossings and the
 scan steps between ``clk`` and ``apb_pclk`` registers have a hold check. A
@@ -104,9 +120,79 @@ Power
 -----
 
 The top's grid is a mesh on M8 and M9 that reaches the banks and the top's
-own rows through M6 and M7. The static IR-drop budget of 3% for each rail is
-split into 1% in the bank and 2% in the top, with 3 mW for each SRAM. Power
-sources are bumps on M9 at a regular pitch.
+own rows through M6 and M7. Power sources are bumps on M9 at a regular pitch.
+The specification shares the static IR-drop budget of 3% for each rail
+between the levels, as 1% in the bank and 2% in the top, with 3 mW for each
+SRAM, so that a bank and a top that each pass their own check hold the sum.
+The bank's check feeds the bank's M5 supply pins as ideal supplies, and the
+top's check feeds the top's M9 straps.
+
+Top supply
+~~~~~~~~~~
+
+The straps of ``VDD`` and ``VSS`` run in pairs, and the pitch below is that of
+each rail.
+
+====== ========== ========== ==========================================
+Layer  Width (um) Pitch (um) Extent
+====== ========== ========== ==========================================
+M1, M2 0.018      row        rails of the top's rows
+M5     0.12       2.7        top's rows only, cut at the bank halos
+M6     0.288      10.8       whole width, across the banks
+M7     0.544      10.8       whole height
+M8     1.6        10.8       whole width
+M9     1.6        10.8       whole height, supply pins
+====== ========== ========== ==========================================
+
+A cell in a channel draws its current along the M1 and M2 rails to the
+nearest M5 strap, up the via stack there and along the strap to the next M6
+strap, whose V5 array joins it to the mesh. A channel's rows are 9.828 um
+wide between the 1.08 um bank halos. At the former M5 pitch of 5.4 um a strap
+of each rail fell into a halo on both sides of the E1/E2 channel, which kept a
+single M5 strap for each rail. In the final top of the previous design
+state, the port stage and the clock buffers at the channel's north end drew
+0.87 mW between y = 118.8 and 129.6 um, and 1.0 mA of it passed the one
+two-cut V5 array of ``VDD`` at y = 121.4 um. The worst cell, at (643.5,
+124.2) um, dropped 17.7 mV (2.53%): 5.0 mV along 5 um of rail to the strap,
+6.6 mV along the strap and its row vias down to the M6 strap, and 6.1 mV
+from there to the M9 straps. At a pitch of 2.7 um every
+channel has three or four M5 straps for each rail, and no cell is more than
+2.7 um from one, so each strap and V5 array carries a third or less of that
+current over shorter rails. M5 is the top's layer only in its own rows, so
+the denser straps take no track over a bank. They take 10% of the top's M5
+tracks, whose use stays at 38% in global routing. Global routing of the same
+netlist had no overflow with either pitch (2,631 tracks over the adjusted
+capacity at 5.4 um and 2,589 at 2.7 um, on edges that still had free
+tracks), and the router finished with no violations.
+
+Every M6 strap crosses every M5 supply pin of every bank, and a V5 array
+stands at each crossing: 13 along each pin, 10.8 um apart, and 221 for each
+rail of a bank. A bank's current drawn anywhere under its M5 straps therefore
+reaches an M6 strap within 5.4 um of M5. Sign-off's analysis would inject a
+bank's current at the bank's middle row, but the bank's timing views carry
+no power, so sign-off counts the banks at 0 W. The grid was therefore also
+analysed with sign-off's resistances, sources and cell powers, plus each bank
+drawing its own sign-off power (51.7 mW) evenly along its M5 supply pins.
+
+============================== ========= ====== ====== =====================
+Analysis                       M5 pitch  VDD    VSS    Worst place
+============================== ========= ====== ====== =====================
+sign-off, previous final top   5.4 um    2.53%  2.40%  E1/E2 channel, north
+sign-off, current netlist      5.4 um    2.10%  2.02%  E1/E2 channel, north
+sign-off, current netlist      2.7 um    1.01%  0.98%  W2/W1 channel, north
+with banks, at the bank pins   2.7 um    0.82%  0.77%  E4, east edge
+with banks, at the top's cells 2.7 um    1.08%  1.02%  W2/W1 channel, north
+============================== ========= ====== ====== =====================
+
+The sign-off rows are its ir check on the routed top, the second and third
+built from the same netlist and bank in working builds of the closure. The
+last two rows are an analysis of the third row's layout run by hand with
+OpenROAD's power-grid analysis and the same resistances and sources. Its
+script is not part of the project, and no project check repeats it. With each bank's whole current put at its middle
+row instead, as sign-off's analysis would place it, the drop there reads 3.9%,
+most of it in the V5 arrays of the one M6 pair at that row. The bank
+does not draw its current at one row, so that figure does not bound the grid,
+but it is what sign-off would report if the banks' views were given power.
 
 Scan
 ----
@@ -117,6 +203,15 @@ one bank chain and a segment of hub flops. Flops of the ``apb_pclk`` domain
 form their own segment, behind a lockup latch. Scan flops are swapped in
 after the floorplan and stitched by location after the first global
 placement.
+
+``scan_en`` enters on the west edge and is timed in shift mode, where each
+bank's budget leaves the top 1000 ps from its port (Budgets, Modes). A buffer
+tree for the hub's 16,000 scan flops reached the east banks up to 2.1 ns after
+the port, so the banks have a trunk of their own: a ``BUFx12f`` at the port,
+then one in each channel along the banks' pin row, each driving the next
+channel and the bank whose pin lies on its channel. A second buffer at the
+port feeds the hub's scan flops, whose tree is built by repair. The trunk's
+cells and nets are kept from repair.
 
 Cells
 -----
