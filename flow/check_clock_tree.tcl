@@ -1,7 +1,8 @@
 # Clock insertion and skew through the hierarchy, on a routed layout with extracted wires.
 # CHECK_LEVEL=block writes the late arrival range of a hardened block's registers and SRAMs at each
-# corner to CHECK_FIGURES, and the mean of its registers midway between early and late, against
-# which the top balances its banks. CHECK_LEVEL=top adds those ranges to the arrival at each
+# corner to CHECK_FIGURES, the mean of its registers midway between early and late, against which
+# the top balances its banks, and the mean of their late arrivals, from which its input budgets
+# count. CHECK_LEVEL=top adds those ranges to the arrival at each
 # block's clk pin, takes the top's own registers beside them, and fails where insertion or skew is
 # over its limit. Arrivals are late ones, with the constraints' derates.
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -73,6 +74,8 @@ if {$level eq "block"} {
       set middles [lmap item $pins { tcl::mathop::/ [tcl::mathop::+ {*}[arrival_window [lindex $item 0] $corner $clock]] 2.0 }]
       set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
       puts $figures [format "%s %s mean %d %.2f %.2f" $corner $clock [llength $middles] $mean $mean]
+      set late_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      puts $figures [format "%s %s late_mean %d %.2f %.2f" $corner $clock [llength $times] $late_mean $late_mean]
     }
   }
   close $figures

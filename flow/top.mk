@@ -23,11 +23,11 @@ CLOCK_SKEW_LIMIT ?= 120
 TOP_BANK_PATTERN = ^g_bank\\?\[([0-7])\\?\]\.u_bank
 TOP_PORT_STAGE_PATTERN = g_port\\?\[([0-7])\\?\]\.u_port_stage
 TOP_RESET_SYNC_PATTERN = ^u_hub\.u_reset_sync\.
-TOP_REPORT_PATTERN = ^u_hub\.u_response_return\.result_err_
+TOP_REPORT_PATTERN = ^u_hub\.(u_parity_log\.|u_response_return\.result_err_)
 TOP_ENV = BANK_PATTERN='$(TOP_BANK_PATTERN)' PORT_STAGE_PATTERN='$(TOP_PORT_STAGE_PATTERN)' \
 	RESET_SYNC_PATTERN='$(TOP_RESET_SYNC_PATTERN)' REPORT_PATTERN='$(TOP_REPORT_PATTERN)' BANK_VIEWS=$(TOP_BANK_VIEWS) \
 	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) BANK_RANGES=$(TOP_BANK_RANGES) SHIFT_SDC=$(TOP_SHIFT_SDC) \
-	CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) ECO_PLAN=$(TOP_ECO_PLAN)
+	CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) ECO_PLAN=$(TOP_ECO_PLAN) BANK_SDC=$(BANK_SDC)
 
 TOP = $(BUILD)/top
 TOP_FLOORPLAN_TCL = flow/top/geometry.tcl flow/top/pins.tcl flow/top/pdn.tcl \
@@ -50,7 +50,7 @@ $(eval $(call pnr_stage,top,TOP_,route,flow/top/route.tcl,$(TOP)/cts/$(TOP_TOP).
 TOP_SHIFT_SDC = constraints/stlb.shift.sdc
 TOP_ECO_PLAN = $(TOP)/eco_plan/plan.txt
 $(eval $(call pnr_stage,top,TOP_,eco,flow/top/eco.tcl,$(TOP)/route/$(TOP_TOP).odb,$(TOP_CORNER_INPUTS) $(LAYOUT_SETTINGS) \
-	flow/top/clock_balance.tcl $(TOP_BANK_RANGES) $(TOP_ECO_PLAN)))
+	flow/top/clock_balance.tcl $(TOP_BANK_RANGES) $(TOP_ECO_PLAN) $(BANK_SDC)))
 
 # the ECO's plan of delay buffers at the banks' clk pins, from the routed wires
 $(TOP_ECO_PLAN): $(TOP)/route/$(TOP_TOP).odb flow/top/eco_plan.tcl flow/top/clock_balance.tcl flow/top/session.tcl \

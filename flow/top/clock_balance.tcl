@@ -21,6 +21,10 @@ proc bank_mean {corner} {
   lindex [dict get $::bank_inside $corner mean] 0
 }
 
+proc bank_late_mean {corner} {
+  lindex [dict get $::bank_inside $corner late_mean] 0
+}
+
 # early and late arrival of a clock's rising edge at a clock pin, or nothing
 proc clock_window {pin corner {clock clk}} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 2 $pin]

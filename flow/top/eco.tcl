@@ -67,11 +67,51 @@ proc port_hold_delays {margin} {
 }
 if {![info exists clk_outside]} { set clk_outside [at_mean_arrival clk] }
 
+# Bank input budgets. The top's own timing sees each bank's actual input arcs, which are shorter
+# than its budget allows, so a path into a bank can spend time that the budget leaves to the bank:
+# E4's requests arrived 635 ps after its register mean against 570 ps. For the last repair each
+# bank input gets a max delay that puts its required time at SS at the bank's late register mean
+# plus its budget, as flat timing counts it, and the constraints' checks return after it.
+proc window {kind pin} {
+  with_output_to_variable text [list report_$kind -scene SS -digits 3 $pin]
+  set times {}
+  foreach line [split $text "\n"] {
+    if {![string match "(clk ^)*" $line]} continue
+    foreach {-> early late} [regexp -all -inline {[rf] (-?[0-9.]+):(-?[0-9.]+)} $line] { lappend times $late }
+  }
+  return $times
+}
+set file [open $::env(BANK_SDC)]
+regexp {set_input_delay \{\*\}\$outside -max ([0-9.]+) \$hub_inputs} [read $file] -> input_budget
+close $file
+set budget_pins {}
+set targets {}
+foreach bank [get_cells -filter "ref_name == stlb_bank" *] {
+  set bank_mean_late [expr {[lindex [clock_window [get_pins -of_objects $bank -filter "name == clk"] SS] 1] + [bank_late_mean SS]}]
+  foreach pin [get_pins -of_objects $bank -filter "direction == input"] {
+    if {![regexp {^(req_|cfg_|rst_n$)} [get_name $pin]]} continue
+    lappend budget_pins $pin
+    lappend targets [expr {$bank_mean_late + $input_budget}]
+  }
+}
+set_max_delay 0 -to $budget_pins
+set timed {}
+foreach pin $budget_pins target $targets {
+  set required [window required $pin]
+  if {![llength $required]} continue
+  lappend timed $pin [expr {$target - [tcl::mathfunc::max {*}$required]}]
+}
+foreach {pin delay} $timed {
+  set_max_delay $delay -to $pin
+}
+puts [format "eco: %d bank inputs held to their budget of %s ps" [llength $budget_pins] $input_budget]
+
 # Repair on the new wires with 5 ps of hold and 10 ps of setup in hand: placement alone moved the
 # last setup slack from +25 to +1 ps between two runs.
 port_hold_delays 30
 repair_on_routed_wires $platform/rcx_patterns.rules 5 10
 port_hold_delays 0
+unset_path_exceptions -to $budget_pins
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 foreach line [split [read [set file [open $::env(ECO_PLAN)]]] "\n"] {
   if {[llength $line]} { puts "eco: [lindex $line 0] register mean against the top's [offsets [lindex $line 0]]" }

@@ -41,3 +41,28 @@ odb::dbBox_create $region [um [expr {$middle_x - 4.32}]] [um [expr {$middle_y - 
   [um [expr {$middle_x + 4.32}]] [um [expr {$middle_y + 2.16}]]
 foreach inst $sync_cells { $region addInst $inst }
 puts [format "regions: reset synchronizer, %d cells, at %.1f %.1f um" [llength $sync_cells] $middle_x $middle_y]
+
+# The parity log and the registers that take the banks' parity reports in the middle of the
+# hub, so that the reports of the west and east banks travel alike. Left free, they sat by W2,
+# and E3's report used 14 ps more than its bank's budget; the report registers alone in the
+# middle pulled the log's counter apart (-60.8 ps at SS after routing).
+set log_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp $::env(REPORT_PATTERN) [$inst getName]]} { lappend log_cells $inst }
+}
+if {![llength $log_cells]} { error "regions: no cells of the parity log" }
+set area 0.0
+foreach inst $log_cells {
+  set master [$inst getMaster]
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / [um 1] / [um 1]}]
+}
+set hub_x0 [expr {[lindex $hub 0] + $halo}]
+set hub_x1 [expr {[lindex $hub 1] - $halo}]
+set depth [expr {ceil($area / 0.6 / ($hub_x1 - $hub_x0) / 2.16) * 2.16}]
+set log_y0 [expr {$middle_y + 4.32}]
+set region [odb::dbRegion_create $block parity_log]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [um $hub_x0] [um $log_y0] [um $hub_x1] [um [expr {$log_y0 + $depth}]]
+foreach inst $log_cells { $region addInst $inst }
+puts [format "regions: parity log, %d cells, %.1f um2, %.2f um deep above %.1f um" [llength $log_cells] $area \
+  $depth $log_y0]
