@@ -87,7 +87,11 @@ BANK_SIGNED_FILES = $(BANK)/finish/$(BANK_TOP).gds $(BANK)/views/$(BANK_TOP).lef
 	$(foreach corner,$(BANK_VIEW_CORNERS),$(BANK)/views/$(BANK_TOP)_$(corner).lib)
 .PHONY: signoff signoff-bank signoff-top signoff-own bank-unchanged
 
-signoff-bank: bank-gds bank-views
+# The views come from a make of their own, which finds the routed bank; in the same make as the
+# bank's layout they would be taken from its placement.
+signoff-bank:
+	$(MAKE) --no-print-directory bank-gds
+	$(MAKE) --no-print-directory bank-views
 	@mkdir -p $(SIGNOFF_OUT)
 	sha256sum $(BANK_SIGNED_FILES) > $(SIGNOFF_OUT)/$(BANK_TOP).sha256
 	$(SIGNOFF) run signoff/stlb_bank.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(BANK_TOP) \
@@ -97,7 +101,8 @@ signoff-bank: bank-gds bank-views
 bank-unchanged:
 	@sha256sum --quiet -c $(SIGNOFF_OUT)/$(BANK_TOP).sha256 && echo "bank unchanged since its sign-off"
 
-signoff-top: top-gds bank-unchanged
+signoff-top: bank-unchanged
+	$(MAKE) --no-print-directory top-gds
 	$(SIGNOFF) run signoff/stlb.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP_TOP) \
 	  > $(SIGNOFF_OUT)/$(TOP_TOP).log 2>&1; status=$$?; grep -v '^ *note:' $(SIGNOFF_OUT)/$(TOP_TOP).log; exit $$status
 
