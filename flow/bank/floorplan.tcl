@@ -29,6 +29,10 @@ foreach inst [$block getInsts] {
 set width 91.584
 set height 135.0
 set utilization [expr {($cell_area + $macro_area) / $width / $height}]
+set sram_width 16.72
+set sram_height 42.0
+set channel 10.08
+set pair_width [expr {2 * $sram_width + $channel}]
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
