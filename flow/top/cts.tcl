@@ -10,13 +10,18 @@ source $::env(LAYOUT_SETTINGS)
 
 # A buffer of its own at every port but the clocks, unless a lone buffer already stands there.
 # Sign-off asks for one at each port that switches, and counts an inverter as logic. The buffers
-# are kept from timing repair, which otherwise removes some of them again (apb_presetn).
+# are kept from timing repair, which otherwise removes some of them again (apb_presetn), as is a
+# lone buffer that placement's repair already put at a port.
 set port_buffers 0
+set kept_buffers {}
 foreach term [$block getBTerms] {
   set net [$term getNet]
   if {$net eq "NULL" || [$term getSigType] in {POWER GROUND} || [$term getName] in {clk apb_pclk}} continue
   set cells [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
-  if {[llength $cells] == 1 && [string match BUF* [lindex $cells 0]]} continue
+  if {[llength $cells] == 1 && [string match BUF* [lindex $cells 0]]} {
+    lappend kept_buffers [[[lindex [$net getITerms] 0] getInst] getName]
+    continue
+  }
   set name [$term getName]
   if {[$term getIoType] eq "INPUT"} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -buffer_name port_buffer -net_name port_net
@@ -27,7 +32,8 @@ foreach term [$block getBTerms] {
   incr port_buffers
 }
 set_dont_touch [get_cells port_buffer*]
-puts "cts: $port_buffers port buffers"
+if {[llength $kept_buffers]} { set_dont_touch [get_cells $kept_buffers] }
+puts "cts: $port_buffers port buffers, [llength $kept_buffers] kept where placement had put one"
 
 # the banks' clk pins leave the clock net while the register trees of clk and apb_pclk are built
 foreach inst [$block getInsts] {
