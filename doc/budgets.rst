@@ -12,9 +12,9 @@ at the bank's registers.
 
 The first budget version was taken from wire estimates of the floorplan. The
 second version was set once from flat timing with extracted parasitics over
-both levels. The bank's layout was made with the first version, which its
-functional constraints and its sign-off still hold. The second version stands in its own
-constraint file beside them.
+both levels, and it is the bank's functional constraint set: the bank is
+built and signed off under it. The first version and the flat arrivals that
+the second was set from are kept below as the history of that choice.
 
 Estimates
 ---------
@@ -70,8 +70,8 @@ joined to hub flops near the bank's pins.
 Every port has a driver of ``BUFx2_ASAP7_75t_L`` and every output a load of
 5 fF. In the ``shift`` mode (10 ns) every port has 0 and 4000 ps.
 
-Flat arrivals
--------------
+Flat arrivals on the first top
+------------------------------
 
 The figures below come from ``make flat-timing``. Each level's routed
 database was extracted on its own with the kit's rules, the bank's finished
@@ -193,49 +193,89 @@ with ``scan_in``. With ``scan_en`` on a line of its own at 450 ps, the routed
 bank meets the second version with 31.0 ps of setup at SS and 6.9 ps of hold
 at FF.
 
-Flat arrivals on the final top
-------------------------------
+Modes
+-----
 
-``make flat-timing`` ran again on the final top, whose banks' clock pins were
-balanced on extracted wires and whose grid and scan order changed after the
-second version was set (run record "Top with pins apart and two ECO
-stages"). The bank was unchanged. The figures are counted as above.
+Each budget binds in the mode in which the top times the path that it
+bounds. The hub's request, enable, reset, result and error ports bind in
+``func`` at the numbers above, and in ``shift`` at 0 and 4000 ps, since the
+hub interface still switches while the chains shift.
 
-Largest figures at SS, in ps:
+The scan ports bind in ``shift`` alone. At the top, ``scan_en`` is held low
+by case analysis in ``func``, so the scan step from a hub register into a
+bank's ``scan_in``, or from its ``scan_out`` into the next register, is timed
+only in ``shift`` (10 ns), where their budgets are 0 and 4000 ps. The bank's
+functional constraints still give ``scan_in``, ``scan_out`` and ``scan_en``
+the lines of the second version, because the bank leaves ``scan_en`` free in
+``func`` so that its own flow times and repairs its shift paths for hold.
+Those lines bind the bank's own paths and no path of the top, so the flat
+figures of the scan groups in ``func`` are given for reference only.
 
-============ ====== ====== ====== ====== ====== ====== ====== ====== ========================
-Port group   W4     W3     W2     W1     E1     E2     E3     E4     Worst pin
-============ ====== ====== ====== ====== ====== ====== ====== ====== ========================
-``req_*``    481    503    492    271    327    474    529    539    E4 req_tag[2]
-``cfg_*``    339    330    287    258    360    398    433    439    E4 cfg_parity_en
-``rst_n``    340    327    258    162    256    321    395    404    E4 rst_n
-``scan_in``  504    552    585    267    151    128    137    140    W2 scan_in[0]
-``rsp_*``    569    588    359    282    292    348    433    523    W3 rsp_page_valid[2]
-``err_*``    236    184    191    355    488    543    556    550    E3 err_valid
-``scan_out`` 386    196    233    218    165    147    129    151    W4 scan_out[0]
-============ ====== ====== ====== ====== ====== ====== ====== ====== ========================
+``scan_en`` is timed as data in ``shift``, because the chains switch between
+shift and capture within one shift period. The top's port takes it at
+4000 ps, as every other port in that mode, and its distribution to the banks
+has 1000 ps, so the bank's budget for ``scan_en`` in ``shift`` is 0 and
+5000 ps. The top drives it to the banks on a trunk of its own, one buffer in
+each channel from the west edge, apart from the buffer tree of the hub's scan
+flops (Floorplan, Scan).
 
-Smallest figures at FF, in ps:
+The largest ``func`` figure of ``scan_out`` in the previous top, 386 ps at
+W4 against the second version's 360 ps, was traced to the register that
+follows W4's chain. The two channels west of W2 hold no top registers, so the
+chain leaves W4 for a hub register in the W2/W1 channel, about 210 um east,
+through six repeaters. That step is timed in ``shift`` only, against 4000 ps,
+and the ``func`` figure binds no path.
 
-============ ====== ====== ====== ====== ====== ====== ====== ====== ========================
-Port group   W4     W3     W2     W1     E1     E2     E3     E4     Worst pin
-============ ====== ====== ====== ====== ====== ====== ====== ====== ========================
-``req_*``    48     71     50     63     48     41     56     71     E2 req_op[2]
-``cfg_*``    47     97     114    93     146    185    220    222    W4 cfg_parity_en
-``rst_n``    182    174    140    88     135    172    208    213    W1 rst_n
-``scan_in``  25     55     84     118    74     60     57     59     W4 scan_in[1]
-``rsp_*``    55     62     35     33     38     46     49     54     W1 rsp_page_valid[0]
-``err_*``    53     53     42     70     114    190    182    248    W2 err_code[0]
-``scan_out`` 104    54     54     67     54     65     48     67     E3 scan_out[1]
-============ ====== ====== ====== ====== ====== ====== ====== ====== ========================
+Flat arrivals on the final flow
+-------------------------------
 
-Against the second version, the largest figures leave 31 ps (``req_*``), 21 ps
-(``cfg_*``), 66 ps (``rst_n``), 55 ps (``scan_in``), 22 ps (``rsp_*``) and 94 ps
-(``err_*``), and the smallest keep 51, 47, 18, 25, 3, 22 and 8 ps above the
-budget's minimum (``scan_out`` last). ``scan_out`` of W4 misses the second
-version's largest delay: 386 ps against 360 ps. The first version's 410 ps
-holds, and the bank's layout and sign-off use the first version. The path is
-a scan step, which captures only in shift mode at 10 ns, and the flat
-functional run meets setup on it. On the top before the grid change the same
-figure was 225 ps; the placement of the hub flop that follows that chain was
-not traced.
+The figures below come from ``make flat-timing`` on a build of the final
+flow (commit 467b4cf), with the signed-off bank (record Closure runs, Final
+flow). They are counted as above. In ``func`` the scan groups bind no top
+path (Modes), so their figures are left out. In ``shift`` every group's
+budget is 0 and 4000 ps but ``scan_en`` and ``scan_in`` at 0 and 5000 ps;
+there the largest hub-interface figures equal those of ``func``, and the
+scan figures follow.
+
+Largest figures at SS, ``func``, in ps:
+
+============ ======= ===== ===== ===== ===== ===== ===== ===== ===== ======================
+Port group   Budget  W4    W3    W2    W1    E1    E2    E3    E4    Worst pin
+============ ======= ===== ===== ===== ===== ===== ===== ===== ===== ======================
+``req_*``    570     535   541   410   181   290   490   520   542   E4 req_tag[11]
+``cfg_*``    570     429   419   322   297   377   461   497   508   E4 cfg_parity_en
+``rst_n``    570     407   398   311   115   207   400   449   457   E4 rst_n
+``rsp_*``    650     572   540   388   244   161   299   494   548   W4 rsp_offsets[16]
+``err_*``    650     492   386   295   150   159   263   460   382   W4 err_code[1]
+============ ======= ===== ===== ===== ===== ===== ===== ===== ===== ======================
+
+Smallest figures at FF, ``func``, in ps:
+
+============ ======= ===== ===== ===== ===== ===== ===== ===== ===== ======================
+Port group   Budget  W4    W3    W2    W1    E1    E2    E3    E4    Worst pin
+============ ======= ===== ===== ===== ===== ===== ===== ===== ===== ======================
+``req_*``    -10     34    90    29    36    32    39    27    38    E3 req_op[2]
+``cfg_*``    -10     25    52    91    78    95    170   213   219   W4 cfg_parity_en
+``rst_n``    -10     226   223   168   56    102   202   226   229   W1 rst_n
+``rsp_*``    20      172   162   86    53    52    37    64    70    E2 rsp_page_valid[2]
+``err_*``    20      209   150   101   63    45    117   146   186   E1 err_valid
+============ ======= ===== ===== ===== ===== ===== ===== ===== ===== ======================
+
+Scan groups in ``shift``, largest at SS and smallest at FF, in ps:
+
+============ ========= ============================================ ===================================
+Port group   Budget    W4 to E4, largest at SS                      W4 to E4, smallest at FF
+============ ========= ============================================ ===================================
+``scan_en``  0 / 5000  4083 4128 4213 4329 4457 4566 4612 4653      36 66 126 207 289 354 378 398
+``scan_in``  0 / 5000  4113 4115 127 216 110 319 318 112            47 58 54 91 43 66 64 44
+``scan_out`` 0 / 4000  240 185 96 196 196 147 302 145               135 100 51 61 89 70 65 55
+============ ========= ============================================ ===================================
+
+Every figure lies within the second version. The ``scan_in`` figures of W4
+and W3 belong to chains that start at the bank, behind the top's own
+``scan_in`` port at 4000 ps.
+
+The layout of the recorded sign-off run (commit 3bb5abb), whose flow held
+every pin to 180 ps of slew, gave figures outside the second version on
+``rsp_*`` (700 ps at W4) and ``err_*`` (701 ps at E4), and that flow was
+reverted (record Closure runs, Final sign-off).

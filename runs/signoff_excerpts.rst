@@ -15,7 +15,7 @@ Verdict: FAIL
     pass   design
     pass   bench
     fail   coverage: 85.882 % (at least 90), 73 of 85 covered; not rtl/stlb_bank_result.sv:168 (cond_then), rtl/stlb_bank_result.sv:181 (cond_else), rtl/stlb_bank_fa.sv:13
-    fail   mutants: 30 % (at least 85), 9 of 30 caught (0 others proved equivalent); see /var/cache/sunset-stlb/build/signoff_full/stlb_bank/mutants/mutants.csv
+    fail   mutants: 30 % (at least 85), 9 of 30 caught (0 others proved equivalent); see build/signoff_full/stlb_bank/mutants/mutants.csv
     pass   gatesim
     pass   size
     pass   equiv
@@ -79,7 +79,7 @@ Verdict: PARTIAL
 
 ::
 
-    open   routing: 3 in /var/cache/sunset-stlb/build/signoff_try/top_final/routing/violations.txt: core0_req_va[27] and core0_rsp_tag[5] at 111.844 135.488 um, core0_req
+    open   routing: 3 in build/signoff_try/top_final/routing/violations.txt: core0_req_va[27] and core0_rsp_tag[5] at 111.844 135.488 um, core0_req
     open   slack: -0.033706 ns (at least 0), scan_in[0] to u_hub.u_apb_control.apb_prdata[27]$_SDFFE_PP0P_/SI; 5 of 33650 endpoints miss, by 0.05726 ns in all
 
 Bank, whole run on the final layout
@@ -170,7 +170,7 @@ Verdict: FAIL
     pass   mutants
     pass   drc
     fail   levels: 0 of 1 items passed
-           fail stlb_bank: /var/cache/sunset-stlb/build/signoff_full/bank_record/report.json says FAIL
+           fail stlb_bank: build/signoff_full/bank_record/report.json says FAIL
     pass   goals
     n/a    faults: no [[fault]] is listed for this run
     n/a    record: 17 figures were written to runs/signoff.csv, not compared
