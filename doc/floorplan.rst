@@ -168,11 +168,12 @@ tracks), and the router finished with no violations.
 Every M6 strap crosses every M5 supply pin of every bank, and a V5 array
 stands at each crossing: 13 along each pin, 10.8 um apart, and 221 for each
 rail of a bank. A bank's current drawn anywhere under its M5 straps therefore
-reaches an M6 strap within 5.4 um of M5. Sign-off's analysis would inject a
-bank's current at the bank's middle row, but the bank's timing views carry
-no power, so sign-off counts the banks at 0 W. The grid was therefore also
-analysed with sign-off's resistances, sources and cell powers, plus each bank
-drawing its own sign-off power (51.7 mW) evenly along its M5 supply pins.
+reaches an M6 strap within 5.4 um of M5. In a whole run, sign-off takes
+each bank's power from the bank's own run and feeds all of it at the bank's
+middle row, and in a run with ``--only`` it counts the banks at 0 W. The grid
+was therefore also analysed with sign-off's resistances, sources and cell
+powers, plus each bank drawing its own sign-off power (51.7 mW) evenly along
+its M5 supply pins.
 
 ============================== ========= ====== ====== =====================
 Analysis                       M5 pitch  VDD    VSS    Worst place
@@ -184,15 +185,20 @@ with banks, at the bank pins   2.7 um    0.82%  0.77%  E4, east edge
 with banks, at the top's cells 2.7 um    1.08%  1.02%  W2/W1 channel, north
 ============================== ========= ====== ====== =====================
 
-The sign-off rows are its ir check on the routed top, the second and third
-built from the same netlist and bank in working builds of the closure. The
-last two rows are an analysis of the third row's layout run by hand with
-OpenROAD's power-grid analysis and the same resistances and sources. Its
-script is not part of the project, and no project check repeats it. With each bank's whole current put at its middle
-row instead, as sign-off's analysis would place it, the drop there reads 3.9%,
-most of it in the V5 arrays of the one M6 pair at that row. The bank
-does not draw its current at one row, so that figure does not bound the grid,
-but it is what sign-off would report if the banks' views were given power.
+The sign-off rows are its ir check (``--only``, banks at 0 W) on the routed
+top, the second and third built from the same netlist and bank in working
+builds of the closure. The last two rows are an analysis of the third row's
+layout run by hand with OpenROAD's power-grid analysis and the same
+resistances and sources. Its script is not part of the project, and no
+project check repeats it.
+
+The whole run of ``make signoff`` (record Closure runs, Final sign-off) read
+3.89% on VDD and 3.93% on VSS at the middle of E1, where it feeds that bank's
+51.7 mW at one point. The hand analysis put the same current at the middle
+row and read 3.9% there, most of it in the V5 arrays of the one M6 pair at
+that row. The bank does not draw its current at one row, but that is the
+figure sign-off holds the top to, and the grid does not meet it
+(``signoff/pending``).
 
 Scan
 ----

@@ -101,3 +101,135 @@ shares no path with the block either. The ECO's last repair therefore sees
 the outputs' minimum delays 30 ps tighter than the constraints give, and
 restores them after. Flat timing of that build then passed in both modes:
 setup +2.0 ps at SS, hold +12.3 ps at SS and +5.1 ps at FF.
+
+On a later layout (the build with the parity log in the hub's middle, below)
+the top's own register tree came out 111 ps wide after routing, from 389 ps
+at port stage 0 to 500 ps at registers behind clock gates in the ingress
+queues, against 64 ps on the first. The plan then holds each bank's SRAMs
+within 115 ps of that latest register (the specification's 120 ps less 5),
+so the banks cannot come down to the top's mean: on that layout the means
+stood 9.1 ps apart at SS and 6.8 ps at FF, with the banks later. The skew
+check gave 112.8 ps at SS. The flat and top figures of the final run are in
+its own section below.
+
+Scan enable
+-----------
+
+``scan_en`` was held constant by case analysis in both modes at the top and
+in the bank's shift mode, so no check saw it. Timed as data in shift mode,
+with the top's port at 4000 ps like every shift input, a buffer tree built by
+repair for the hub's 16,335 scan flops had reached the east banks 1.2 to
+2.1 ns after the port. The banks now have a trunk of their own from the port
+(``flow/top/scan_enable.tcl``), and the flat shift run of the working build
+gave the arrival at each bank, counted from its register mean as the bank's
+budget of 5000 ps counts it (largest at SS, smallest at FF, in ps):
+
+=========== ====== ====== ====== ====== ====== ====== ====== ======
+Corner      W4     W3     W2     W1     E1     E2     E3     E4
+=========== ====== ====== ====== ====== ====== ====== ====== ======
+SS, largest 4113   4169   4230   4372   4488   4618   4714   4753
+FF, least   50     89     135    234    311    382    437    455
+=========== ====== ====== ====== ====== ====== ====== ====== ======
+
+The trunk's cells are ``BUFx12f`` and its nets are kept from repair, and
+sign-off's electrical check holds their slew and fanout.
+
+Bank port budgets
+-----------------
+
+Three causes put port groups outside the second version on the working
+builds, and each was fixed where it arose:
+
+- W4's ``scan_out`` (386 ps against 360 ps in ``func``): the scan groups
+  bind in ``shift`` alone, since the top holds ``scan_en`` low in ``func``.
+  The traced register that follows W4's chain lies in the W2/W1 channel,
+  about 210 um east, because the two west channels hold no top registers
+  (Budgets, Modes).
+- E3's ``err_valid`` (664 ps against 650 ps): the registers that take the
+  banks' parity reports sat beside the parity log by W2, 540 um from E3. The
+  report registers alone in a region in the hub's middle pulled the log's
+  counter apart (-60.8 ps at SS after routing); the whole log and its
+  report registers together in that region met timing and brought every
+  ``err_*`` figure within the budget.
+- E3's and E4's requests (601 and 635 ps against 570 ps): the top's own
+  timing sees a bank's actual input arcs, which leave it 20 to 60 ps of
+  slack on these paths, so repair kept chains of ``BUFx2`` on them. The ECO's
+  last repair now holds every bank input to its budget with a max delay to
+  the bank's late register mean plus 570 ps; 720 inputs were held so on the
+  working build, and every figure of every group came within the second
+  version, with the flat setup slack at SS rising from +5.1 to +27.6 ps.
+
+Top IR drop
+-----------
+
+The cause, the grid change and the figures are given in Floorplan, Top
+supply. On the same netlist sign-off's IR drop fell from 2.10% to 1.01% on
+VDD and from 2.02% to 0.98% on VSS when the top's M5 straps went from a
+5.4 um to a 2.7 um pitch. Sign-off counts the banks at 0 W in the top's
+drop analysis, because their timing views carry no power; the hand analysis
+with each bank's current spread over its M5 pins, described there, read
+1.08% and 1.02% at the top's cells.
+
+Final sign-off
+--------------
+
+``make signoff`` ran from a clean clone of commit 4249343. The bank's part
+built the bank from synthesis, wrote its views and signed it off with
+``--record``:
+
+    SIGNOFF PASS stlb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+A sign-off run of the other layout checks on the working top of that flow
+(``--only electrical,slack``) had then failed ``electrical``:
+
+    fail slew/func/SS: 2 pins over; worst load_slew58793/A 0.3822 ns (at most 0.32)
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: apb_presetn
+
+The flow read 222 ps at that pin, sign-off 382 ps: the two delay
+calculations part on the slew at the far end of long nets behind small
+drivers. ``apb_presetn`` had been given a buffer by placement's repair, which
+the port buffer step took for a port buffer and left free, and a later
+repair removed it. The clean run was stopped before the top's build, the
+flow was changed (commit 3bb5abb: the lone buffer kept like the port
+buffers, and every pin of the routed stages held to 180 ps of slew), and the
+top's part of ``make signoff`` (``make signoff-top``, ``make signoff-own``)
+ran on from the same build, after the bank's files had been checked against
+the hashes kept at its sign-off (``bank unchanged since its sign-off``).
+
+The 180 ps limit made route-stage repair insert 4,917 buffers on 3,961 nets,
+and the trees came out of balance. The project's checks of that layout:
+
+    FAIL SS clk: insertion 530.3 ps (limit 650), skew 128.4 ps (limit 120)
+    FAIL SS apb_pclk: insertion 533.5 ps (limit 650), skew 141.9 ps (limit 120)
+    func SS: setup wns -23.3 ps tns -133.7 ps, hold wns 5.5 ps tns 0.0 ps
+    func FF: setup wns 179.5 ps tns 0.0 ps, hold wns -15.7 ps tns -1842.9 ps
+
+The scan shift of both levels, the four-state run, the SLVT share,
+utilization and channels, both floorplan checks and the bank hash check
+passed on it. The top's whole sign-off run of that layout is given below
+with its report lines. The slew limit was taken out again (commit 467b4cf).
+
+Final flow
+----------
+
+The flow of commit 467b4cf (the slew limit out, the port buffer fix in) was
+built once more from the top's synthesis, with the signed-off bank, in a
+working build. It is the flow that the repository holds. Its figures:
+
+====================================== ========================================
+Check                                  Result
+====================================== ========================================
+flow, finish stage                     setup +11.6 ps SS, hold +5.1 ps FF
+clock check, SS                        insertion 493.3 ps, skew 109.3 ps
+clock check, FF                        insertion 313.1 ps, skew 72.8 ps
+flat timing, func and shift            setup +1.5 ps SS, hold +17.7 ps SS,
+                                       +3.1 ps FF
+bank port figures                      every figure within the second version
+register means, flat against top       408.0 / 399.4 ps SS, 251.6 / 243.2 ps FF
+====================================== ========================================
+
+The means stand 8.6 ps apart at SS and 8.4 ps at FF, the banks later. The
+top's own register tree spans 102.5 ps at SS after routing, and the plan keeps
+each bank's SRAMs within 115 ps of the latest register, so the banks cannot
+reach the top's mean. The flat timing margin on hold at FF (+3.1 ps) rests
+on the outputs' hold repair without shared-path credit.
