@@ -24,6 +24,16 @@ bank, whole sign-off      signoff   +123.0   0      +8.6  n/a       0   2,443  s
 top, whole sign-off (a)   signoff   +32.2    0      +2.4  n/a       0   13,454 top_eco
 top, final, --only (b)    signoff   +18.9    0      +5.0  n/a       0   n/a    top_eco
 CI, clean clone           all       n/a      n/a    n/a   n/a       n/a n/a    ci_local
+bank, second budget       signoff   +77.1    0      +6.7  n/a       0   2,453  closure
+top, means balanced (c)   finish    +10.4    0      +5.1  n/a       0   n/a    closure
+flat, means balanced (c)  finish    +2.0     0      +5.1  n/a       n/a n/a    closure
+top, budgets held (c)     finish    +33.9    0      +5.4  n/a       0   n/a    closure
+flat, budgets held (c)    finish    +27.6    0      +5.4  n/a       n/a n/a    closure
+make signoff, bank        signoff   +77.1    0      +6.7  n/a       0   2,453  closure
+make signoff, top (d)     signoff   +4.9     0      +3.9  n/a       n/a n/a    closure
+flat, make signoff (d)    finish    -23.3    -133.7 -15.7 n/a       n/a n/a    closure
+top, final flow (c)       finish    +11.6    0      +5.1  n/a       0   n/a    closure
+flat, final flow (c)      finish    +1.5     0      +3.1  n/a       n/a n/a    closure
 ========================= ========= ======== ====== ===== ========= === ====== ================
 
 (a) On the layout before the final grid and scan order: it failed
@@ -33,3 +43,6 @@ in the run of the other layout checks. Sign-off's area is the cell area.
 The top's synthesis area counts the banks as black boxes. An overflow in
 parentheses counts tracks over the adjusted capacity (25% held back) on
 edges that still had free tracks.
+(c) Working builds of the closure, named in the record. (d) The layout of the
+recorded ``make signoff`` run, whose flow held every pin to 180 ps of slew;
+that limit was reverted after it.
