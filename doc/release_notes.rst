@@ -18,7 +18,8 @@ sign-off) gave:
 - ``stlb``: failed ``electrical`` (slew over 320 ps at 4 pins, worst
   613.6 ps), ``ir`` (3.89% on VDD and 3.93% on VSS against 2%) and
   ``clocks`` (7 port registers more than 45 ps from the mean arrival).
-  @LATER@
+  The other 26 checks passed, ``levels``, ``drc``, ``lvs`` and ``mutants``
+  among them: SIGNOFF FAIL.
 - project checks on that build: the scan shift of both levels, the
   four-state run, SLVT share, utilization and channels, both floorplan
   checks and the bank's hashes passed; the clock check (skew 128.4 ps) and

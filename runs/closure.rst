@@ -206,8 +206,24 @@ and the trees came out of balance. The project's checks of that layout:
 
 The scan shift of both levels, the four-state run, the SLVT share,
 utilization and channels, both floorplan checks and the bank hash check
-passed on it. The top's whole sign-off run of that layout is given below
-with its report lines. The slew limit was taken out again (commit 467b4cf).
+passed on it. The top's whole sign-off run of that layout
+(``signoff run signoff/stlb.toml --record -j 4``, within ``make signoff``)::
+
+    FAIL  electrical   7 of 13 items passed, 1787 s
+            fail slew/func/SS: 4 pins over; worst load_slew54170/A 0.6136 ns (at most 0.32), load_slew55275/A 0.4834 ns (at most 0.32)
+    FAIL  ir           0 of 2 items passed, 2135 s
+            fail drop/VDD: 3.8896 % (at most 2), 27.2 mV at g_bank[4].u_bank (594.708, 67.77)
+            fail drop/VSS: 3.9311 % (at most 2), 27.5 mV at g_bank[4].u_bank (594.516, 67.77)
+    FAIL  clocks       13 of 16 items passed, 3843 s
+            fail port_skew/func/SS/clk: 0.062375 ns (at most 0.04545), u_hub.g_port[0].u_ingress_queue.g_entry[3].stored[67]$_DFF_P_/CLK at 0.4611, mean 0.3988; 7 of 1879 port registers over
+    PASS  mutants      2 of 2 items passed, 6488 s
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    figures: ... die_area_um2=1.2921e+05 cell_area_um2=14181 power_mw=455.25 setup_slack_ns=0.004931 hold_slack_ns=0.00386
+    SIGNOFF FAIL stlb (not signed off): 26 passed; failed: ir, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are in runs/signoff.csv. The slew limit was taken out again
+(commit 467b4cf).
 
 Final flow
 ----------
@@ -228,7 +244,20 @@ bank port figures                      every figure within the second version
 register means, flat against top       408.0 / 399.4 ps SS, 251.6 / 243.2 ps FF
 ====================================== ========================================
 
-The means stand 8.6 ps apart at SS and 8.4 ps at FF, the banks later. The
+``signoff run --only electrical,slack,clocks,ir,power,routing`` on that
+build gave::
+
+    FAIL  electrical   11 of 13 items passed, 869 s
+            fail slew/func/SS: 1 pins over; worst rebuffer29312/A 0.3202 ns (at most 0.32)
+    PASS  slack        42 of 42 items passed, 871 s
+    PASS  routing      6 of 6 items passed, 1300 s
+    PASS  power        4 of 4 items passed, 1530 s
+    PASS  ir           2 of 2 items passed, 1793 s
+    figures: wire_length_um=1.4926e+06 power_mw=38.186 period_ns=0.909 setup_slack_ns=0.016235 hold_slack_ns=0.004518
+
+The clocks check passed too. With ``--only`` the drop analysis has no bank
+current (0.91% on VDD, 0.98% on VSS), so it does not stand for the whole
+run's figure. The means stand 8.6 ps apart at SS and 8.4 ps at FF, the banks later. The
 top's own register tree spans 102.5 ps at SS after routing, and the plan keeps
 each bank's SRAMs within 115 ps of the latest register, so the banks cannot
 reach the top's mean. The flat timing margin on hold at FF (+3.1 ps) rests

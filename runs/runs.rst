@@ -30,7 +30,7 @@ flat, means balanced (c)  finish    +2.0     0      +5.1  n/a       n/a n/a    c
 top, budgets held (c)     finish    +33.9    0      +5.4  n/a       0   n/a    closure
 flat, budgets held (c)    finish    +27.6    0      +5.4  n/a       n/a n/a    closure
 make signoff, bank        signoff   +77.1    0      +6.7  n/a       0   2,453  closure
-make signoff, top (d)     signoff   +4.9     0      +3.9  n/a       n/a n/a    closure
+make signoff, top (d)     signoff   +4.9     0      +3.9  n/a       0   14,181 closure
 flat, make signoff (d)    finish    -23.3    -133.7 -15.7 n/a       n/a n/a    closure
 top, final flow (c)       finish    +11.6    0      +5.1  n/a       0   n/a    closure
 flat, final flow (c)      finish    +1.5     0      +3.1  n/a       n/a n/a    closure
