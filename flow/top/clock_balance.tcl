@@ -56,6 +56,28 @@ proc register_mean {pins corner} {
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
+# {corner mean} of the top's own registers
+proc register_means {corners} {
+  set pins [top_register_pins]
+  set means {}
+  foreach corner $corners {
+    dict set means $corner [register_mean $pins $corner]
+  }
+  return $means
+}
+
+# late times of clk's rising edge at a pin at SS, rise and fall of the data, from report_arrival
+# or report_required
+proc late_times {kind pin} {
+  with_output_to_variable text [list report_$kind -scene SS -digits 3 $pin]
+  set times {}
+  foreach line [split $text "\n"] {
+    if {![string match "(clk ^)*" $line]} continue
+    foreach {-> early late} [regexp -all -inline {[rf] (-?[0-9.]+):(-?[0-9.]+)} $line] { lappend times $late }
+  }
+  return $times
+}
+
 # a bank's register mean against the top's, at one corner
 proc bank_offset {pin corner top_mean} {
   expr {[clock_middle $pin $corner] + [bank_mean $corner] - $top_mean}

@@ -7,11 +7,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 # buffers to add, or to take out of the chain that the clock tree stage put there.
 set delay_cell BUFx4_ASAP7_75t_L
 set corners {SS FF}
-set register_pins [top_register_pins]
-set top_mean [dict create]
-foreach corner $corners {
-  dict set top_mean $corner [register_mean $register_pins $corner]
-}
+set top_mean [register_means $corners]
 
 proc offsets {pin} {
   global corners top_mean
@@ -72,15 +68,6 @@ if {![info exists clk_outside]} { set clk_outside [at_mean_arrival clk] }
 # E4's requests arrived 635 ps after its register mean against 570 ps. For the last repair each
 # bank input gets a max delay that puts its required time at SS at the bank's late register mean
 # plus its budget, as flat timing counts it, and the constraints' checks return after it.
-proc window {kind pin} {
-  with_output_to_variable text [list report_$kind -scene SS -digits 3 $pin]
-  set times {}
-  foreach line [split $text "\n"] {
-    if {![string match "(clk ^)*" $line]} continue
-    foreach {-> early late} [regexp -all -inline {[rf] (-?[0-9.]+):(-?[0-9.]+)} $line] { lappend times $late }
-  }
-  return $times
-}
 set file [open $::env(BANK_SDC)]
 regexp {set_input_delay \{\*\}\$outside -max ([0-9.]+) \$hub_inputs} [read $file] -> input_budget
 close $file
@@ -97,7 +84,7 @@ foreach bank [get_cells -filter "ref_name == stlb_bank" *] {
 set_max_delay 0 -to $budget_pins
 set timed {}
 foreach pin $budget_pins target $targets {
-  set required [window required $pin]
+  set required [late_times required $pin]
   if {![llength $required]} continue
   lappend timed $pin [expr {$target - [tcl::mathfunc::max {*}$required]}]
 }

@@ -15,10 +15,7 @@ set delay_cell BUFx4_ASAP7_75t_L
 set corners {SS FF}
 set register_pins [top_register_pins]
 set register_last [tcl::mathfunc::max {*}[lmap pin $register_pins { clock_arrival $pin }]]
-set top_mean [dict create]
-foreach corner $corners {
-  dict set top_mean $corner [register_mean $register_pins $corner]
-}
+set top_mean [register_means $corners]
 set bank_pins [lmap pin [all_registers -clock_pins] {
   if {[get_property [get_cells -of_objects $pin] ref_name] ne "stlb_bank"} continue
   get_full_name $pin
