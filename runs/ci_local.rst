@@ -49,3 +49,18 @@ first minutes. It took 42 minutes and passed::
 The mutants check of the top passed in this run. Both runs took longer than
 the 30-minute aim, mostly in the top's function checks and its layout
 checks.
+
+Third run, parallel steps
+-------------------------
+
+``bash .ci/run`` ran from a fresh clone of commit 52f79c0 with an empty
+HOME, with the steps scheduled side by side in dependency order. It passed
+in 1648 s (27.5 minutes, against 42 before)::
+
+    22 passed, 0 failed
+    open (listed in signoff/pending): 0
+
+The longest steps were the function checks, which start at once beside the
+bank's build, and the top's build with its layout checks. Later commits
+change documents, the pending list and the ECO scripts' shared procedures;
+the folded ECO stage was rebuilt on a working build, not in CI.
