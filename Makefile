@@ -81,6 +81,8 @@ ci:
 # checks follow. One line a check; the target fails on any failure.
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS ?= 4
+# RELEASE=1 applies the release bars in the same runs, under which an open item fails
+SIGNOFF_FLAGS = --record $(if $(RELEASE),--release) -j $(SIGNOFF_JOBS)
 SIGNOFF_OWN_CHECKS = bank-check top-check scan-check-bank scan-check-top xcheck flat-timing top-clock-check \
 	slvt-check util-check
 BANK_SIGNED_FILES = $(BANK)/finish/$(BANK_TOP).gds $(BANK)/views/$(BANK_TOP).lef \
@@ -94,7 +96,7 @@ signoff-bank:
 	$(MAKE) --no-print-directory bank-views
 	@mkdir -p $(SIGNOFF_OUT)
 	sha256sum $(BANK_SIGNED_FILES) > $(SIGNOFF_OUT)/$(BANK_TOP).sha256
-	$(SIGNOFF) run signoff/stlb_bank.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(BANK_TOP) \
+	$(SIGNOFF) run signoff/stlb_bank.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(BANK_TOP) \
 	  > $(SIGNOFF_OUT)/$(BANK_TOP).log 2>&1; status=$$?; grep -v '^ *note:' $(SIGNOFF_OUT)/$(BANK_TOP).log; exit $$status
 
 # the bank's files as its sign-off run found them
@@ -103,7 +105,7 @@ bank-unchanged:
 
 signoff-top: bank-unchanged
 	$(MAKE) --no-print-directory top-gds
-	$(SIGNOFF) run signoff/stlb.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP_TOP) \
+	$(SIGNOFF) run signoff/stlb.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP_TOP) \
 	  > $(SIGNOFF_OUT)/$(TOP_TOP).log 2>&1; status=$$?; grep -v '^ *note:' $(SIGNOFF_OUT)/$(TOP_TOP).log; exit $$status
 
 signoff-own:

@@ -12,8 +12,13 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 # rail could fall into a halo and leave the channel one strap per rail, so the pitch is 2.7 um:
 # every channel gets three or four of each rail, and no cell is more than 2.7 um from one.
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.98
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 3.0
+
+# Sign-off feeds each bank's whole current into its M5 supply pins at the bank's middle row, where
+# its logic sits between the SRAM pairs. The M6 pair there straddles that row (offset 2.364), so
+# both rails' V5 arrays stand within 0.34 um of it on every pin, and M6 is at its widest width.
+# M7 at half the pitch halves the way along M6 to the next V6 array.
+add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.364
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 3.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
