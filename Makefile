@@ -81,8 +81,7 @@ ci:
 # checks follow. One line a check; the target fails on any failure.
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS ?= 4
-# RELEASE=1 applies the release bars in the same runs, under which an open item fails
-SIGNOFF_FLAGS = --record $(if $(RELEASE),--release) -j $(SIGNOFF_JOBS)
+SIGNOFF_FLAGS = --record -j $(SIGNOFF_JOBS)
 SIGNOFF_OWN_CHECKS = bank-check top-check scan-check-bank scan-check-top xcheck flat-timing top-clock-check \
 	slvt-check util-check
 BANK_SIGNED_FILES = $(BANK)/finish/$(BANK_TOP).gds $(BANK)/views/$(BANK_TOP).lef \
@@ -124,6 +123,26 @@ signoff:
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	echo "== summary"; grep -h '^SIGNOFF\|^[A-Z]* ' $(SIGNOFF_OUT)/$(BANK_TOP).log $(SIGNOFF_OUT)/$(TOP_TOP).log \
 	  | grep -v '^PASS\|^N/A' ; cat $(SIGNOFF_OUT)/own.results; exit $$status
+
+# Release bars, after make signoff and on its build: sign-off compares the figures with the
+# record, so these runs record nothing, and an open item fails them.
+RELEASE_OUT = $(SIGNOFF_OUT)/release
+.PHONY: release release-bank release-top
+release-bank:
+	@mkdir -p $(RELEASE_OUT)
+	$(SIGNOFF) run signoff/stlb_bank.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/$(BANK_TOP) \
+	  > $(RELEASE_OUT)/$(BANK_TOP).log 2>&1; status=$$?; grep -v '^ *note:' $(RELEASE_OUT)/$(BANK_TOP).log; exit $$status
+
+release-top: bank-unchanged
+	@mkdir -p $(RELEASE_OUT)
+	$(SIGNOFF) run signoff/stlb.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/$(TOP_TOP) \
+	  > $(RELEASE_OUT)/$(TOP_TOP).log 2>&1; status=$$?; grep -v '^ *note:' $(RELEASE_OUT)/$(TOP_TOP).log; exit $$status
+
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory release-bank || status=1; \
+	$(MAKE) --no-print-directory release-top || status=1; \
+	echo "== release"; grep -h '^SIGNOFF' $(RELEASE_OUT)/$(BANK_TOP).log $(RELEASE_OUT)/$(TOP_TOP).log; exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
