@@ -49,19 +49,35 @@ detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 
-# Hold at the clk outputs without the credit of a shared clock path. The top's own timing counts
-# port delays from a hub register and removes the pessimism of the clock path that this register
-# shares with the port's register. Flat timing counts them from a register inside a bank, and an
-# integrator from one outside the block, and neither shares that path. At FF, flat timing read the
-# core outputs 28 ps below the top's own timing (19 ps of shared path and 8 ps between the two
-# reference registers' late arrivals), so the repair below sees the outputs' min delays 30 ps
-# tighter than the constraints give them, and the constraints' values return after it.
-proc port_hold_delays {margin} {
-  global clk_outside
-  set outputs [get_ports -filter "direction == output" {core* walk_* fill_* inv_*}]
-  set_output_delay {*}$clk_outside -min [expr {-$margin}] $outputs
+# Port paths without the credit of a shared clock path. The top's own timing counts port delays
+# from a hub register and removes the pessimism of the clock path that this register shares with
+# the port's register. Flat timing counts them from a register inside a bank, and an integrator
+# from one outside the block, and neither shares that path. At FF, flat timing read the core
+# outputs' hold 28 ps below the top's own timing (19 ps of shared path and 8 ps between the two
+# reference registers' late arrivals). At SS it read core1's inputs 33 ps later (23 ps of shared
+# path), and at FF apb_psel's hold 6 ps short. The repair below therefore sees every port delay
+# of the constraints that counts from a reference register 35 ps later on late paths and 30 ps
+# earlier on early ones, and the constraints' values return after it.
+set port_delay_lines {}
+set file [open $::env(SDC)]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^set (\w+) \[get_ports } $line]} { uplevel #0 $line }
+  if {[regexp {^set_(input|output)_delay \{\*\}\$(clk|apb)_outside -(max|min) ([0-9.]+) (.+)$} $line]} {
+    lappend port_delay_lines $line
+  }
 }
+close $file
+if {![llength $port_delay_lines]} { error "no port delays from a reference register in $::env(SDC)" }
 if {![info exists clk_outside]} { set clk_outside [at_mean_arrival clk] }
+if {![info exists apb_outside]} { set apb_outside [at_mean_arrival apb_pclk] }
+
+proc port_delays {late early} {
+  foreach line $::port_delay_lines {
+    regexp {^(set_\w+_delay \S+) -(max|min) ([0-9.]+) (.+)$} $line -> command side value ports
+    set value [expr {$side eq "max" ? $value + $late : $value - $early}]
+    uplevel #0 "$command -$side $value $ports"
+  }
+}
 
 # Bank input budgets. The top's own timing sees each bank's actual input arcs, which are shorter
 # than its budget allows, so a path into a bank can spend time that the budget leaves to the bank:
@@ -95,9 +111,9 @@ puts [format "eco: %d bank inputs held to their budget of %s ps" [llength $budge
 
 # Repair on the new wires with 5 ps of hold and 10 ps of setup in hand: placement alone moved the
 # last setup slack from +25 to +1 ps between two runs.
-port_hold_delays 30
+port_delays 35 30
 repair_on_routed_wires $platform/rcx_patterns.rules 5 10
-port_hold_delays 0
+port_delays 0 0
 unset_path_exceptions -to $budget_pins
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 foreach line [split [read [set file [open $::env(ECO_PLAN)]]] "\n"] {

@@ -8,11 +8,12 @@ set ::clock_tree_built 1
 source flow/common/timing.tcl
 
 # On the final flow's layout, sign-off's extraction read rebuffer29312/A at 320.2 ps where the
-# flow's read 309.5 ps, against the 320 ps limit (3.5% more). Data pins are therefore held to 306 ps
-# after routing. Clock pins keep the library limit, since a tighter one on every pin resized the
-# clock trees and unbalanced them. Hold repair under both modes needs none.
+# flow's read 309.5 ps, against the 320 ps limit (3.5% more). Every pin is therefore held to 306 ps
+# after routing, nets that no path times too. The clock trees stay far below it (137 ps at most),
+# so unlike the 180 ps limit tried before it does not resize them. Hold repair under both modes
+# needs none.
 if {![info exists ::timing_modes]} {
-  set_max_transition 306 -data_path [all_clocks]
+  set_max_transition 306 [current_design]
 }
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set reports $::env(REPORTS)
