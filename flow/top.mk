@@ -27,7 +27,7 @@ TOP_REPORT_PATTERN = ^u_hub\.(u_parity_log\.|u_response_return\.result_err_)
 TOP_ENV = BANK_PATTERN='$(TOP_BANK_PATTERN)' PORT_STAGE_PATTERN='$(TOP_PORT_STAGE_PATTERN)' \
 	RESET_SYNC_PATTERN='$(TOP_RESET_SYNC_PATTERN)' REPORT_PATTERN='$(TOP_REPORT_PATTERN)' BANK_VIEWS=$(TOP_BANK_VIEWS) \
 	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) BANK_RANGES=$(TOP_BANK_RANGES) SHIFT_SDC=$(TOP_SHIFT_SDC) \
-	CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) ECO_PLAN=$(TOP_ECO_PLAN) BANK_SDC=$(BANK_SDC)
+	CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) ECO_PLAN=$(TOP_ECO_PLAN) BANK_SDC=$(BANK_SDC) SLEW_LIST=$(TOP_SLEW_LIST)
 
 TOP = $(BUILD)/top
 TOP_FLOORPLAN_TCL = flow/top/geometry.tcl flow/top/pins.tcl flow/top/pdn.tcl \
@@ -61,7 +61,21 @@ $(TOP_ECO_PLAN): $(TOP)/route/$(TOP_TOP).odb flow/top/eco_plan.tcl flow/top/cloc
 	grep '^eco plan' $(@D)/eco_plan.log
 $(eval $(call pnr_stage,top,TOP_,shift_hold,flow/top/shift_hold.tcl,$(TOP)/eco/$(TOP_TOP).odb,$(TOP_CORNER_INPUTS) \
 	$(LAYOUT_SETTINGS) $(TOP_SHIFT_SDC)))
-$(eval $(call pnr_stage,top,TOP_,finish,flow/top/finish.tcl,$(TOP)/shift_hold/$(TOP_TOP).odb,$(TOP_CORNER_INPUTS)))
+
+# nets whose slew OpenROAD's timer reads over the target at SS, routed again on M6 and M7
+TOP_SLEW_LIST = $(TOP)/long_nets/slew.txt
+TOP_SLEW_TARGET = 300
+$(TOP_SLEW_LIST): $(TOP)/shift_hold/$(TOP_TOP).def flow/top/slew_check.tcl $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_SDC)
+	mkdir -p $(@D)
+	THREADS=$(THREADS) CHECK_DEF=$< BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(TOP_BANK_LIB) SDC=$(TOP_SDC) \
+	  SLEW_TARGET=$(TOP_SLEW_TARGET) SLEW_LIST=$@.new \
+	  $(OPENROAD) -no_init -no_splash -exit flow/top/slew_check.tcl > $(@D)/slew_check.log 2>&1 \
+	  || (tail -n 20 $(@D)/slew_check.log; exit 1)
+	$(call keep_if_same,$@)
+	grep '^slew check' $(@D)/slew_check.log
+$(eval $(call pnr_stage,top,TOP_,long_nets,flow/top/long_nets.tcl,$(TOP)/shift_hold/$(TOP_TOP).odb,$(TOP_CORNER_INPUTS) \
+	$(LAYOUT_SETTINGS) $(TOP_SLEW_LIST)))
+$(eval $(call pnr_stage,top,TOP_,finish,flow/top/finish.tcl,$(TOP)/long_nets/$(TOP_TOP).odb,$(TOP_CORNER_INPUTS)))
 
 .PHONY: top-synth top-floorplan top-place top-picture top-groute top-early top-check top-netlist top-equiv \
 	top-cts top-route top-gds top-routed-picture
@@ -112,7 +126,7 @@ $(TOP)/%/$(TOP_TOP).v: $(TOP)/%/$(TOP_TOP).odb flow/top/netlist.tcl
 	touch $@
 
 # the last netlist of the flow, routed once the route stage has run
-TOP_NETLIST_STAGE ?= $(lastword place $(foreach stage,cts route eco shift_hold finish,$(if $(wildcard $(TOP)/$(stage)/stamp),$(stage))))
+TOP_NETLIST_STAGE ?= $(lastword place $(foreach stage,cts route eco shift_hold long_nets finish,$(if $(wildcard $(TOP)/$(stage)/stamp),$(stage))))
 TOP_NETLIST = $(TOP)/$(TOP_NETLIST_STAGE)/$(TOP_TOP).v
 top-netlist: $(TOP_NETLIST)
 

@@ -1,0 +1,46 @@
+# The router's delay calculation reads the far end of a long resistive net below OpenROAD's timer,
+# which sign-off uses: load_slew74349/A, 239 um of wire behind a BUFx3 over a span of 111 um, read
+# 285 ps in the router and 399 ps in OpenROAD on the same parasitics. This lists the nets whose
+# loads OpenROAD's timer reads over the target at SS, on the kit's extraction of the layout.
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set_thread_count $::env(THREADS)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $::env(BANK_LEF)
+foreach vt {LVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+read_liberty $::env(BANK_LIB)
+read_def $::env(CHECK_DEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# parasitics as a file, read back for the timer
+define_process_corner -ext_model_index 0 SS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef [file rootname $::env(SLEW_LIST)].spef
+write_spef $spef
+read_spef $spef
+
+set_max_transition $::env(SLEW_TARGET) [current_design]
+with_output_to_variable text { report_check_types -max_slew -violators }
+set nets {}
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin limit slew slack]} continue
+  set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+  if {![dict exists $nets $net] || [dict get $nets $net] < $slew} { dict set nets $net $slew }
+}
+set file [open $::env(SLEW_LIST) w]
+dict for {net slew} $nets {
+  puts $file [format "%s %.1f" $net $slew]
+}
+close $file
+puts "slew check: [dict size $nets] nets with a load over $::env(SLEW_TARGET) ps"
