@@ -62,13 +62,12 @@ $(TOP_ECO_PLAN): $(TOP)/route/$(TOP_TOP).odb flow/top/eco_plan.tcl flow/top/cloc
 $(eval $(call pnr_stage,top,TOP_,shift_hold,flow/top/shift_hold.tcl,$(TOP)/eco/$(TOP_TOP).odb,$(TOP_CORNER_INPUTS) \
 	$(LAYOUT_SETTINGS) $(TOP_SHIFT_SDC)))
 
-# nets whose slew OpenROAD's timer reads over the target at SS, routed again on M6 and M7
+# nets whose slew OpenROAD's timer reads near the limit at SS, mended by a stage of their own
 TOP_SLEW_LIST = $(TOP)/long_nets/slew.txt
-TOP_SLEW_TARGET = 300
 $(TOP_SLEW_LIST): $(TOP)/shift_hold/$(TOP_TOP).def flow/top/slew_check.tcl $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_SDC)
 	mkdir -p $(@D)
 	THREADS=$(THREADS) CHECK_DEF=$< BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(TOP_BANK_LIB) SDC=$(TOP_SDC) \
-	  SLEW_TARGET=$(TOP_SLEW_TARGET) SLEW_LIST=$@.new \
+	  SLEW_LIST=$@.new \
 	  $(OPENROAD) -no_init -no_splash -exit flow/top/slew_check.tcl > $(@D)/slew_check.log 2>&1 \
 	  || (tail -n 20 $(@D)/slew_check.log; exit 1)
 	$(call keep_if_same,$@)
