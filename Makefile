@@ -45,11 +45,14 @@ CI_STEPS = function-top function-bank xcheck \
 	slvt-check util-check
 ci_result = $(CI)/steps/$(1).result
 
+# shell lines that make a target and set result to PASS, OPEN or FAIL: $(call check_result,TARGET,LOG)
+check_result = if $(MAKE) --no-print-directory $(1) > $(2) 2>&1; then result=PASS; \
+	elif grep -q "^$(1)[[:space:]]" signoff/pending 2>/dev/null; then result=OPEN; \
+	else result=FAIL; fi
+
 $(CI)/steps/%.result:
 	@mkdir -p $(@D); start=$$(date +%s); \
-	if $(MAKE) --no-print-directory $* > $(CI)/steps/$*.log 2>&1; then result=PASS; \
-	elif grep -q "^$*[[:space:]]" signoff/pending 2>/dev/null; then result=OPEN; \
-	else result=FAIL; fi; \
+	$(call check_result,$*,$(CI)/steps/$*.log); \
 	echo "$$result $* $$(( $$(date +%s) - start )) s" | tee $@
 
 # the order between steps: each after the steps whose products it reads
@@ -109,9 +112,8 @@ signoff-top: bank-unchanged
 
 signoff-own:
 	@failed=0; for check in $(SIGNOFF_OWN_CHECKS) bank-unchanged; do \
-	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then result=PASS; \
-	  elif grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null; then result=OPEN; \
-	  else result=FAIL; failed=1; fi; \
+	  $(call check_result,$$check,$(SIGNOFF_OUT)/$$check.log); \
+	  test $$result != FAIL || failed=1; \
 	  echo "$$result $$check" | tee -a $(SIGNOFF_OUT)/own.results; \
 	done; exit $$failed
 
