@@ -226,56 +226,81 @@ chain leaves W4 for a hub register in the W2/W1 channel, about 210 um east,
 through six repeaters. That step is timed in ``shift`` only, against 4000 ps,
 and the ``func`` figure binds no path.
 
-Flat arrivals on the final flow
--------------------------------
+Flat arrivals of the release
+----------------------------
 
-The figures below come from ``make flat-timing`` on a build of the final
-flow (commit 467b4cf), with the signed-off bank (record Closure runs, Final
-flow). They are counted as above. In ``func`` the scan groups bind no top
-path (Modes), so their figures are left out. In ``shift`` every group's
-budget is 0 and 4000 ps but ``scan_en`` and ``scan_in`` at 0 and 5000 ps;
-there the largest hub-interface figures equal those of ``func``, and the
-scan figures follow.
+The tables below are written by ``flow/flat/table.tcl`` in ``make
+flat-timing``, run by ``make signoff`` of the release (record Closure runs,
+Release run) on the top of commit 44586f5 with the bank signed off in the
+same clone. They are counted as above. A group marked ``shift`` binds no
+path in that mode (Modes), and its figure is given for reference.
 
 Largest figures at SS, ``func``, in ps:
 
-============ ======= ===== ===== ===== ===== ===== ===== ===== ===== ======================
-Port group   Budget  W4    W3    W2    W1    E1    E2    E3    E4    Worst pin
-============ ======= ===== ===== ===== ===== ===== ===== ===== ===== ======================
-``req_*``    570     535   541   410   181   290   490   520   542   E4 req_tag[11]
-``cfg_*``    570     429   419   322   297   377   461   497   508   E4 cfg_parity_en
-``rst_n``    570     407   398   311   115   207   400   449   457   E4 rst_n
-``rsp_*``    650     572   540   388   244   161   299   494   548   W4 rsp_offsets[16]
-``err_*``    650     492   386   295   150   159   263   460   382   W4 err_code[1]
-============ ======= ===== ===== ===== ===== ===== ===== ===== ===== ======================
+============ =========== =========== ====== ====== ====== ====== ====== ====== ====== ====== ==========================
+Group        First       Second      W4     W3     W2     W1     E1     E2     E3     E4     Worst pin
+============ =========== =========== ====== ====== ====== ====== ====== ====== ====== ====== ==========================
+``req_*``    450         570         505    505    408    200    283    510    542    541    E3 req_va[18]
+``cfg_*``    450         570         399    387    300    263    337    455    519    532    E4 cfg_parity_en
+``rst_n``    450         570         402    394    300    144    262    416    494    503    E4 rst_n
+``scan_en``  shift       shift       -      -      -      -      -      -      -      -
+``scan_in``  shift       shift       582    601    632    258    172    109    368    116    W2 scan_in[0]
+``rsp_*``    410         650         560    583    447    188    216    320    509    551    W3 rsp_frame[2]
+``err_*``    410         650         524    402    292    168    180    294    425    445    W4 err_valid
+``scan_out`` shift       shift       270    184    87     156    209    162    122    107    W4 scan_out[0]
+============ =========== =========== ====== ====== ====== ====== ====== ====== ====== ====== ==========================
 
 Smallest figures at FF, ``func``, in ps:
 
-============ ======= ===== ===== ===== ===== ===== ===== ===== ===== ======================
-Port group   Budget  W4    W3    W2    W1    E1    E2    E3    E4    Worst pin
-============ ======= ===== ===== ===== ===== ===== ===== ===== ===== ======================
-``req_*``    -10     34    90    29    36    32    39    27    38    E3 req_op[2]
-``cfg_*``    -10     25    52    91    78    95    170   213   219   W4 cfg_parity_en
-``rst_n``    -10     226   223   168   56    102   202   226   229   W1 rst_n
-``rsp_*``    20      172   162   86    53    52    37    64    70    E2 rsp_page_valid[2]
-``err_*``    20      209   150   101   63    45    117   146   186   E1 err_valid
-============ ======= ===== ===== ===== ===== ===== ===== ===== ===== ======================
+============ =========== =========== ====== ====== ====== ====== ====== ====== ====== ====== ==========================
+Group        First       Second      W4     W3     W2     W1     E1     E2     E3     E4     Worst pin
+============ =========== =========== ====== ====== ====== ====== ====== ====== ====== ====== ==========================
+``req_*``    0           -10         23     79     31     43     61     33     28     46     W4 req_op[2]
+``cfg_*``    0           -10         21     50     100    84     86     173    224    231    W4 cfg_parity_en
+``rst_n``    0           -10         194    192    134    66     121    209    250    253    W1 rst_n
+``scan_en``  shift       shift       -      -      -      -      -      -      -      -
+``scan_in``  shift       shift       54     67     62     133    56     49     48     43     E4 scan_in[0]
+``rsp_*``    0           20          190    178    89     53     54     64     57     58     W1 rsp_frame[11]
+``err_*``    0           20          255    177    79     61     59     150    180    213    E1 err_valid
+``scan_out`` shift       shift       88     110    47     65     106    86     63     52     W2 scan_out[0]
+============ =========== =========== ====== ====== ====== ====== ====== ====== ====== ====== ==========================
 
-Scan groups in ``shift``, largest at SS and smallest at FF, in ps:
+Largest figures at SS, ``shift``, in ps:
 
-============ ========= ============================================ ===================================
-Port group   Budget    W4 to E4, largest at SS                      W4 to E4, smallest at FF
-============ ========= ============================================ ===================================
-``scan_en``  0 / 5000  4083 4128 4213 4329 4457 4566 4612 4653      36 66 126 207 289 354 378 398
-``scan_in``  0 / 5000  4113 4115 127 216 110 319 318 112            47 58 54 91 43 66 64 44
-``scan_out`` 0 / 4000  240 185 96 196 196 147 302 145               135 100 51 61 89 70 65 55
-============ ========= ============================================ ===================================
+============ =========== =========== ====== ====== ====== ====== ====== ====== ====== ====== ==========================
+Group        First       Second      W4     W3     W2     W1     E1     E2     E3     E4     Worst pin
+============ =========== =========== ====== ====== ====== ====== ====== ====== ====== ====== ==========================
+``req_*``    4000        4000        505    505    408    200    283    510    542    541    E3 req_va[18]
+``cfg_*``    4000        4000        399    387    300    263    337    455    519    532    E4 cfg_parity_en
+``rst_n``    4000        4000        402    394    300    144    262    416    494    503    E4 rst_n
+``scan_en``  -           5000        4074   4119   4245   4358   4447   4562   4662   4706   E4 scan_en
+``scan_in``  4000        5000        4132   4151   4182   258    172    109    368    116    W2 scan_in[0]
+``rsp_*``    4000        4000        560    583    447    188    216    320    509    551    W3 rsp_frame[2]
+``err_*``    4000        4000        524    402    292    168    180    294    425    445    W4 err_valid
+``scan_out`` 4000        4000        270    184    87     156    209    162    122    107    W4 scan_out[0]
+============ =========== =========== ====== ====== ====== ====== ====== ====== ====== ====== ==========================
 
-Every figure lies within the second version. The ``scan_in`` figures of W4
-and W3 belong to chains that start at the bank, behind the top's own
-``scan_in`` port at 4000 ps.
+Smallest figures at FF, ``shift``, in ps:
 
-The layout of the recorded sign-off run (commit 3bb5abb), whose flow held
+============ =========== =========== ====== ====== ====== ====== ====== ====== ====== ====== ==========================
+Group        First       Second      W4     W3     W2     W1     E1     E2     E3     E4     Worst pin
+============ =========== =========== ====== ====== ====== ====== ====== ====== ====== ====== ==========================
+``req_*``    0           0           23     79     31     43     61     33     28     46     W4 req_op[2]
+``cfg_*``    0           0           21     50     100    84     86     173    224    231    W4 cfg_parity_en
+``rst_n``    0           0           194    192    134    66     121    209    250    253    W1 rst_n
+``scan_en``  -           0           27     58     142    226    287    356    414    436    W4 scan_en
+``scan_in``  0           0           54     67     62     133    56     49     48     43     E4 scan_in[0]
+``rsp_*``    0           0           190    178    89     53     54     64     57     58     W1 rsp_frame[11]
+``err_*``    0           0           255    177    79     61     59     150    180    213    E1 err_valid
+``scan_out`` 0           0           88     110    47     65     106    86     63     52     W2 scan_out[0]
+============ =========== =========== ====== ====== ====== ====== ====== ====== ====== ====== ==========================
+
+Every figure lies within the second version.
+
+The ``scan_in`` figures of W4 to W2 in ``shift`` belong to chains that start
+at the bank, behind the top's own ``scan_in`` port at 4000 ps.
+
+The layout of the recorded sign-off run of commit 3bb5abb, whose flow held
 every pin to 180 ps of slew, gave figures outside the second version on
 ``rsp_*`` (700 ps at W4) and ``err_*`` (701 ps at E4), and that flow was
 reverted (record Closure runs, Final sign-off).

@@ -138,8 +138,8 @@ Layer  Width (um) Pitch (um) Extent
 ====== ========== ========== ==========================================
 M1, M2 0.018      row        rails of the top's rows
 M5     0.12       2.7        top's rows only, cut at the bank halos
-M6     0.288      10.8       whole width, across the banks
-M7     0.544      10.8       whole height
+M6     0.544      10.8       whole width, across the banks
+M7     0.544      5.4        whole height
 M8     1.6        10.8       whole width
 M9     1.6        10.8       whole height, supply pins
 ====== ========== ========== ==========================================
@@ -192,13 +192,48 @@ layout run by hand with OpenROAD's power-grid analysis and the same
 resistances and sources. Its script is not part of the project, and no
 project check repeats it.
 
-The whole run of ``make signoff`` (record Closure runs, Final sign-off) read
-3.89% on VDD and 3.93% on VSS at the middle of E1, where it feeds that bank's
-51.7 mW at one point. The hand analysis put the same current at the middle
-row and read 3.9% there, most of it in the V5 arrays of the one M6 pair at
-that row. The bank does not draw its current at one row, but that is the
-figure sign-off holds the top to, and the grid does not meet it
-(``signoff/pending``).
+Bank current at the middle row
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a whole run, sign-off feeds each bank's 51.7 mW into one node on each of
+the bank's M5 supply pins at the bank's middle row (y = 67.77 um). The bank's
+standard cells sit in that band, between the north and south SRAM pairs. With
+the first grid (M6 straps of 0.288 um whose pair lay 0.2 and 0.6 um from that
+row, M7 at 10.8 um) the recorded ``make signoff`` run of commit 3bb5abb read
+3.89% on VDD and 3.93% on VSS there (record Closure runs, Final sign-off).
+Each pin's current ran along the bank's 0.12 um M5 pin to the two-cut V5
+array, then along up to 5.4 um of M6 to the next V6 array and up M7 to the
+mesh.
+
+The same analysis was run by hand on the final flow's layout (commit
+467b4cf), with the grid rebuilt for each variant and sign-off's resistances,
+sources, cell powers and bank feed:
+
+=============================================== ====== ======
+Grid over the banks                             VDD    VSS
+=============================================== ====== ======
+M6 0.288 um at 10.8 um, M7 at 10.8 um (first)   3.89%  3.93%
+every M6 pair 0.544 um, straddling the row      2.67%  2.03%
+and M7 at 5.4 um (adopted)                      1.89%  1.53%
+and M8 at 5.4 um                                1.80%  1.53%
+adopted, each bank's current along its pins     0.75%  0.76%
+only the middle pair 0.544 um, M7 at 10.8 um    2.80%  2.13%
+and M7 at 5.4 um over the banks only            1.90%  1.63%
+=============================================== ====== ======
+
+The technology's width table allows M6 no wider than 0.544 um, and the V5
+array at a bank pin keeps two cuts at any M6 width. The pair straddling the
+row puts both rails' V5 arrays within 0.34 um of it, and M7 at half the pitch
+halves the way along M6. The adopted grid covers 10% of M6 (5% before) and
+20% of M7 (10%). The denser M8 was not taken, since chip wires cross the block
+on M8 between the straps. The last two rows kept the former M6 and M7 tracks
+outside the middle row and the banks. A build with that grid took about
+10,000 hold buffers at global routing and missed setup by 105 ps after
+routing, so it was not taken; the cause was not traced. The
+analysis script is not part of the project, and no project check repeats it.
+Sign-off's whole run of the release read 1.89% on VDD and 1.53% on VSS, at
+the middle of E1 (594.7, 67.77 um), as the analysis did (record Closure runs,
+Release run).
 
 Scan
 ----

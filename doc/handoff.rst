@@ -160,8 +160,8 @@ fails on a figure that only one side gives, and on a difference over 5 ps.
 ``flow/views/compare_table.tcl`` pairs them into
 ``build/views/compare/compare.rpt``.
 
-The run was ``make views-compare`` on the signed-off bank and the top of the
-final flow (record Closure runs, Final sign-off and Final flow), with 15
+The run was ``make views-compare`` on the build of the release run (record
+Closure runs, Release run), with 15
 ports of the bank and 30 of the top at SS, TT and FF. It passed. The largest
 difference, model less layout, is 0.4 ps in the bank (``err_valid``,
 late clock to output at SS) and 0.7 ps at the top (``apb_prdata[0]``, late

@@ -9,8 +9,8 @@ clocking and power, Strip). The ports and their protocols are defined in the
 Interface document and are not repeated here. This document gives what the
 chip must provide around the block, and which hand-off view carries it. The
 views and their making are described in Hand-off views. The views run named
-below is ``make views`` on the signed-off bank and the top of the final flow
-(record Closure runs, Final sign-off and Final flow).
+below is ``make views`` on the build of the release run (record Closure runs,
+Release run).
 
 Placement
 ---------
@@ -78,16 +78,15 @@ drop to the M9 straps is outside the 3%. The figures:
 ======= ================ ================================================================
 Level   Drop (VDD, VSS)  Run
 ======= ================ ================================================================
-bank    0.61%, 0.58%     bank's sign-off run (Closure runs, Final sign-off)
-top     3.89%, 3.93%     top of make signoff, whole run (Closure runs, Final sign-off)
+bank    0.61%, 0.58%     bank's sign-off run (Closure runs, Release run)
+top     1.89%, 1.53%     top's whole sign-off run (Closure runs, Release run)
 ======= ================ ================================================================
 
-The top's figure is over its 2% share and stands open in
-``signoff/pending``. The whole run feeds each bank's current at one point,
-the middle of the bank, where the worst drop lies. Without the banks' current
-the same check read 0.91% and 0.98% on the final flow's build, and a hand
-analysis with each bank's current spread along its M5 supply pins read 1.08%
-on VDD at the top's cells (Floorplan, clocking and power, Top supply).
+The whole run feeds each bank's current at one point on each of its M5
+supply pins, at the bank's middle row, where the worst drop lies. A hand
+analysis with each bank's current spread along its M5 supply pins read
+0.75% and 0.76% (Floorplan, clocking and power, Bank current at the middle
+row).
 
 Clocks
 ------
@@ -108,15 +107,15 @@ constraints time that step as synchronous.
 ``clk`` enters at the middle of the south edge and reaches the registers
 and SRAMs of both levels through the top's trunk (Floorplan, clocking and
 power, Clocking). The specification bounds the insertion at 650 ps and the
-skew over both levels at 120 ps. The figures of the final flow (Closure
-runs, Final flow):
+skew over both levels at 120 ps. The figures of the release run (Closure
+runs, Release run):
 
 ============= ====== =========== ======= ==========================================================
 Clock         Corner Insertion   Skew    Run
 ============= ====== =========== ======= ==========================================================
-``clk``       SS     493.3 ps    109.3   clock tree check through both levels
-``clk``       FF     313.1 ps    72.8    same run
-``apb_pclk``  SS     409.2 ps    22.6    same run
+``clk``       SS     511.2 ps    111.3   clock tree check through both levels
+``clk``       FF     339.4 ps    89.7    same run
+``apb_pclk``  SS     441.4 ps    29.9    same run
 ============= ====== =========== ======= ==========================================================
 
 The port budgets count from the mean clock arrival at the block's registers

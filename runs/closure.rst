@@ -262,3 +262,153 @@ top's own register tree spans 102.5 ps at SS after routing, and the plan keeps
 each bank's SRAMs within 115 ps of the latest register, so the banks cannot
 reach the top's mean. The flat timing margin on hold at FF (+3.1 ps) rests
 on the outputs' hold repair without shared-path credit.
+
+Slew, drop and port credit
+--------------------------
+
+Four causes were found on the final flow's layout and on the working builds
+that followed it (all of them in ``build/``, with the signed-off bank and the
+top built from its synthesis), and each was mended in the flow.
+
+- Slew on most nets. With sign-off's parasitics the router's timer read
+  ``rebuffer29312/A`` at 320.25 ps, as sign-off did, and with the flow's own
+  extraction at 309.5 ps, so on such nets the two part by about 3.5% in
+  extraction. The routed stages now hold every pin to 306 ps (commit
+  618808c). A limit on data paths alone (commit 7705d41) had missed
+  ``load_slew68813/A``, on a net that no path times (325 ps at sign-off). The
+  clock trees stay below 137 ps, so this limit leaves them alone.
+- Slew on nets that went the long way. On the next build sign-off read
+  ``load_slew74349/A`` at 398.9 ps and ``scan_en_trunk_3/A`` at 360.1 ps. Their
+  wires ran 239 and 250 um for spans of 111 and 104 um over a bank. On the same
+  parasitics the router's timer read 284.9 ps at the first, and OpenROAD's
+  timer 398.9 ps, as sign-off: the router's delay calculation reads the far
+  end of such a wire far lower. A stage after shift hold
+  (``flow/top/long_nets.tcl``) now takes the nets that OpenROAD's timer reads
+  over 310 ps on the kit's extraction (``flow/top/slew_check.tcl``, which read
+  398.9 and 360.1 ps there too), gives a buffer that drives one a BUFx12f,
+  and routes again on M6 and M7 at double width those whose wire is over 1.5
+  times their span. A first version routed every listed net so, and
+  ``net29222`` went from 304 to 636 ps, ``_017360_`` to 502 ps.
+- Drop at the banks' middle row. The grid over the banks was changed as
+  Floorplan, Bank current at the middle row, describes: VDD 3.89% and VSS
+  3.93% fell to 1.89% and 1.53% in the analysis with sign-off's bank feed.
+- Port credit. Flat timing missed setup at SS by 10.5 ps on
+  ``core1_req_va[5]`` into port stage 1, where the top's own timing read
+  +22.2 ps. The top counts the input delay from its reference register's late
+  arrival less the clock path that register shares with the port stage
+  (471.2 ps less 23.3 ps); flat timing counts it from a bank register's late
+  arrival (480.5 ps) with no shared path. ``apb_psel`` missed hold at FF by
+  6.2 ps in flat timing, where the top's own worst hold was +5.1 ps; its
+  reference was not traced. The ECO stage now repairs every port delay that
+  counts from a reference register 35 ps later on late paths and 30 ps earlier
+  on early ones, in place of the outputs' hold alone.
+- Shift hold. Sign-off's run with ``--only`` read shift hold at FF at -2.0 ps
+  from ``u_hub.u_apb_control.ctrl[0]`` to ``u_ctrl_sync.capture[1]``, where the
+  flow's worst was +3.3 ps. In shift mode the two clocks come in on their own
+  ports and their trees share no path. The shift hold stage now repairs with
+  8 ps more hold uncertainty.
+
+A grid with the wide M6 pair at the middle row only and M7 at 5.4 um over the
+banks only was tried to give M6 and M7 tracks back; its build took about
+10,000 hold buffers at global routing and missed setup by 105 ps after
+routing, and was dropped. The register tree of the adopted flow came out of
+the clock tree stage 20 ps later than on the final flow's build (depth 11 to
+15 in place of 9 to 12, from the same netlist and a placement of the same
+wire length), and the clk skew at SS rose from 109.3 to 111.3 ps, against
+the limit of 120 ps.
+
+The working build of commit ab18936:
+
+====================================== ========================================
+Check                                  Result
+====================================== ========================================
+flow, finish stage                     setup +17.4 ps SS, hold +9.3 ps FF
+long nets                              4 listed, 3 drivers replaced, 4 routed
+                                       again; worst left 315.1 ps
+clock check, SS                        insertion 511.2 ps, skew 111.3 ps
+clock check, FF                        insertion 339.4 ps, skew 89.7 ps
+flat timing, func and shift            setup +17.4 ps SS, hold +12.2 ps SS,
+                                       +7.4 ps FF
+bank port figures                      every figure within the second version
+====================================== ========================================
+
+Sign-off's ``--only electrical,slack`` on it::
+
+    PASS  slack        42 of 42 items passed, 557 s
+    figures: period_ns=0.909 setup_slack_ns=0.019232 hold_slack_ns=0.007314
+
+Its electrical items all passed; the check failed only on the pending row
+for slew, under which nothing failed any more, and the row was removed.
+
+Release run
+-----------
+
+``make signoff`` ran in a clean clone. The bank's part ran at commit 51ac77a
+and gave SIGNOFF PASS with its record, the same figures as before::
+
+    SIGNOFF PASS stlb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... cell_area_um2=2453.4 wire_length_um=1.3649e+05 power_mw=51.746 period_ns=0.909 setup_slack_ns=0.077073 hold_slack_ns=0.006663 ...
+
+Its top part was then stopped, the flow changes above were pulled into the
+same clone (commit 44586f5, which changes the top's flow, the pending list
+and the make file's release targets, and no file of the bank), and ``make
+signoff-top`` and ``make signoff-own`` ran there. The top's stages before
+routing had the same inputs in both commits; the top's layout is the same,
+byte for byte, as that of the working build of commit ab18936. The bank's
+files were checked against the hashes kept at its sign-off (``bank unchanged
+since its sign-off``). The top's whole run (``signoff run signoff/stlb.toml
+--record -j 4``)::
+
+    PASS  ir           2 of 2 items passed, 2162 s
+    PASS  electrical   13 of 13 items passed, 2222 s
+    PASS  slack        42 of 42 items passed, 2227 s
+    PASS  clocks       16 of 16 items passed, 4472 s
+    PASS  mutants      2 of 2 items passed, 6875 s
+    PASS  drc          3 of 3 items passed, 7191 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... die_area_um2=1.2921e+05 cell_area_um2=13773 wire_length_um=1.5206e+06 power_mw=453.43 period_ns=0.909 setup_slack_ns=0.019232 hold_slack_ns=0.007314 ...
+    SIGNOFF PASS stlb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The other 22 checks passed as well (``build/signoff/stlb.log`` of the clone).
+Sign-off's drop analysis read 1.89% on VDD and 1.53% on VSS at the middle of
+E1, with each bank's current fed there. Its figures are in
+runs/signoff.csv.
+
+The project's checks (``make signoff-own``), beside it::
+
+    PASS bank-check
+    PASS top-check
+    PASS scan-check-bank
+    PASS scan-check-top
+    PASS xcheck
+    PASS flat-timing
+    PASS top-clock-check
+    PASS slvt-check
+    PASS util-check
+    PASS bank-unchanged
+
+    func SS: setup wns 17.4 ps tns 0.0 ps, hold wns 12.2 ps tns 0.0 ps
+    func FF: setup wns 204.3 ps tns 0.0 ps, hold wns 7.4 ps tns 0.0 ps
+    shift SS: setup wns 2638.2 ps tns 0.0 ps, hold wns 12.2 ps tns 0.0 ps
+    shift FF: setup wns 3751.1 ps tns 0.0 ps, hold wns 7.4 ps tns 0.0 ps
+    PASS SS clk: insertion 511.2 ps (limit 650), skew 111.3 ps (limit 120)
+    PASS FF clk: insertion 339.4 ps (limit 650), skew 89.7 ps (limit 120)
+
+Measured on the same layout (the working build's copy), the mean register
+clock arrival of flat timing and of the top's own timing stand 3.5 ps apart
+at SS (431.5 and 428.0 ps) and 3.8 ps at FF (270.0 and 266.1 ps), the banks
+later; they stood 8.6 and 8.4 ps apart on the final flow's build.
+
+``make views`` and ``make views-compare`` ran on the same build; the models
+differ from the routed levels by at most 0.4 ps in the bank (``err_valid``)
+and 0.7 ps at the top (``apb_prdata[0]``).
+
+The release bars: ``make release-bank`` ran on the bank of that build::
+
+    SIGNOFF PASS stlb_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run (``make release-top``) was not made: a whole run of
+the top takes two hours (7191 s here, most of it in ``drc`` and ``mutants``),
+only one whole run may go at a time, and it would not have ended within the
+session. Release 1.0 therefore has sign-off's verdict at both levels, but the
+release bars only at the bank (Release notes).

@@ -34,6 +34,11 @@ make signoff, top (d)     signoff   +4.9     0      +3.9  n/a       0   14,181 c
 flat, make signoff (d)    finish    -23.3    -133.7 -15.7 n/a       n/a n/a    closure
 top, final flow (c)       finish    +11.6    0      +5.1  n/a       0   n/a    closure
 flat, final flow (c)      finish    +1.5     0      +3.1  n/a       n/a n/a    closure
+top, port credit (c)      finish    +19.3    0      +9.3  n/a       0   n/a    closure
+top, long nets (c)        finish    +17.4    0      +9.3  n/a       0   n/a    closure
+make signoff, bank (e)    signoff   +77.1    0      +6.7  n/a       0   2,453  closure
+make signoff, top (e)     signoff   +19.2    0      +7.3  n/a       0   13,773 closure
+flat, make signoff (e)    finish    +17.4    0      +7.4  n/a       n/a n/a    closure
 ========================= ========= ======== ====== ===== ========= === ====== ================
 
 (a) On the layout before the final grid and scan order: it failed
@@ -45,4 +50,5 @@ parentheses counts tracks over the adjusted capacity (25% held back) on
 edges that still had free tracks.
 (c) Working builds of the closure, named in the record. (d) The layout of the
 recorded ``make signoff`` run, whose flow held every pin to 180 ps of slew;
-that limit was reverted after it.
+that limit was reverted after it. (e) The release run: bank part at commit 51ac77a,
+top part at commit 44586f5 in the same clean clone, both SIGNOFF PASS.

@@ -3,19 +3,19 @@ stlb,bench_cycles,4091
 stlb,bench_hit_latency_max,10
 stlb,bench_lookups_per_kcycle,8000
 stlb,bench_lookups_per_kcycle_random,5801
-stlb,cell_area_um2,14181.4
+stlb,cell_area_um2,13773
 stlb,core_area_um2,116188
 stlb,die_area_um2,129212
 stlb,excepted_endpoints,151
 stlb,exceptions,14
-stlb,hold_slack_ns,0.00386
+stlb,hold_slack_ns,0.007314
 stlb,max_delays_ns,15.909
 stlb,period_ns,0.909
-stlb,power_mw,455.247
-stlb,setup_slack_ns,0.004931
+stlb,power_mw,453.433
+stlb,setup_slack_ns,0.019232
 stlb,synth_cells,46542
 stlb,timed_endpoints,85452
-stlb,wire_length_um,1.52433e+06
+stlb,wire_length_um,1.52055e+06
 stlb_bank,bench_cycles,4091
 stlb_bank,bench_hit_latency_max,10
 stlb_bank,bench_lookups_per_kcycle,8000
