@@ -64,3 +64,18 @@ The longest steps were the function checks, which start at once beside the
 bank's build, and the top's build with its layout checks. Later commits
 change documents, the pending list and the ECO scripts' shared procedures;
 the folded ECO stage was rebuilt on a working build, not in CI.
+
+Fourth run, final flow
+----------------------
+
+``bash .ci/run`` ran from a fresh clone of commit a15eb12 (the flow of the
+release run, with the make file's folded result rule) with an empty HOME
+and ``CI_JOBS=2``, beside the top's whole sign-off run of the release. It
+passed in 3422 s (57 minutes)::
+
+    22 passed, 0 failed
+    open (listed in signoff/pending): 0
+
+Two steps at a time, and a sign-off run of four jobs beside them, took it
+over the 1648 s of the third run; it was not repeated alone. Later commits
+change documents and records only.

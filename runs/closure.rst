@@ -409,6 +409,6 @@ The release bars: ``make release-bank`` ran on the bank of that build::
 
 The top's release run (``make release-top``) was not made: a whole run of
 the top takes two hours (7191 s here, most of it in ``drc`` and ``mutants``),
-only one whole run may go at a time, and it would not have ended within the
-session. Release 1.0 therefore has sign-off's verdict at both levels, but the
+only one whole run may go at a time, and it would not have ended in the
+time left. Release 1.0 therefore has sign-off's verdict at both levels, but the
 release bars only at the bank (Release notes).
