@@ -64,9 +64,10 @@ $(eval $(call pnr_stage,top,TOP_,shift_hold,flow/top/shift_hold.tcl,$(TOP)/eco/$
 
 # nets whose slew OpenROAD's timer reads near the limit at SS, mended by a stage of their own
 TOP_SLEW_LIST = $(TOP)/long_nets/slew.txt
-$(TOP_SLEW_LIST): $(TOP)/shift_hold/$(TOP_TOP).def flow/top/slew_check.tcl $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_SDC)
+$(TOP_SLEW_LIST): $(TOP)/shift_hold/$(TOP_TOP).def flow/top/slew_check.tcl flow/common/setup.tcl $(TOP_MACRO_LEFS) \
+	  $(TOP_MACRO_LIBS) $(TOP_SDC)
 	mkdir -p $(@D)
-	THREADS=$(THREADS) CHECK_DEF=$< BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(TOP_BANK_LIB) SDC=$(TOP_SDC) \
+	THREADS=$(THREADS) CHECK_DEF=$< MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" SDC=$(TOP_SDC) \
 	  SLEW_LIST=$@.new \
 	  $(OPENROAD) -no_init -no_splash -exit flow/top/slew_check.tcl > $(@D)/slew_check.log 2>&1 \
 	  || (tail -n 20 $(@D)/slew_check.log; exit 1)

@@ -2,22 +2,7 @@
 # which sign-off uses: load_slew74349/A, 239 um of wire behind a BUFx3 over a span of 111 um, read
 # 285 ps in the router and 399 ps in OpenROAD on the same parasitics. This lists the nets whose
 # loads OpenROAD's timer reads over a target at SS, on the kit's extraction of the layout.
-set platform $::env(FLOW_HOME)/platforms/asap7
-set lib_dir $platform/lib/NLDM
-set_thread_count $::env(THREADS)
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-read_lef $::env(BANK_LEF)
-foreach vt {LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-}
-read_liberty $::env(BANK_LIB)
+source flow/common/setup.tcl
 read_def $::env(CHECK_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
