@@ -34,7 +34,11 @@ make signoff, top (d)     signoff   +4.9     0      +3.9  n/a       0   14,181 c
 flat, make signoff (d)    finish    -23.3    -133.7 -15.7 n/a       n/a n/a    closure
 top, final flow (c)       finish    +11.6    0      +5.1  n/a       0   n/a    closure
 flat, final flow (c)      finish    +1.5     0      +3.1  n/a       n/a n/a    closure
+top, new grid (c)         finish    +14.9    0      +5.1  n/a       0   n/a    closure
+flat, new grid (c)        finish    -10.5    -16.7  -6.2  n/a       n/a n/a    closure
+top, middle pair only (c) route     -104.9   -11394 +2.3  n/a       n/a n/a    closure
 top, port credit (c)      finish    +19.3    0      +9.3  n/a       0   n/a    closure
+top, all long nets (c)    finish    +14.4    0      +9.3  n/a       n/a n/a    closure
 top, long nets (c)        finish    +17.4    0      +9.3  n/a       0   n/a    closure
 make signoff, bank (e)    signoff   +77.1    0      +6.7  n/a       0   2,453  closure
 make signoff, top (e)     signoff   +19.2    0      +7.3  n/a       0   13,773 closure
