@@ -79,3 +79,8 @@ passed in 3422 s (57 minutes)::
 Two steps at a time, and a sign-off run of four jobs beside them, took it
 over the 1648 s of the third run; it was not repeated alone. Later commits
 change documents and records only.
+
+A fifth run, of commit e4841fb (the slew check's preamble folded), started
+alone with the default five steps at a time, was stopped after 30 minutes to
+land between runs: 21 of its 22 steps had passed, and ``layout-top`` (the
+top's layout checks by sign-off) was still running. It has no verdict.
