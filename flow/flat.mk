@@ -40,7 +40,7 @@ flat_env = THREADS=$(FLAT_THREADS) BANK_DESIGN=$(BANK_TOP) BANK_NETLIST=$(FLAT)/
 
 # one mode at one corner: $(call flat_run,MODE,CORNER)
 define flat_run
-$(FLAT)/$(1)_$(2)/summary.rpt: $(FLAT_LEVELS) constraints/stlb.$(1).sdc flow/flat/timing.tcl
+$(FLAT)/$(1)_$(2)/summary.rpt: $(FLAT_LEVELS) constraints/stlb.$(1).sdc flow/flat/timing.tcl flow/flat/cells.tcl
 	mkdir -p $$(@D)
 	$(flat_env) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORTS=$$(@D) SDC=constraints/stlb.$(1).sdc \
 	  $(PNR) -exit flow/flat/timing.tcl > $$(@D)/timing.log 2>&1 || (tail -n 20 $$(@D)/timing.log; exit 1)
@@ -49,7 +49,7 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 
 # the routed bank alone under its functional constraints: $(call flat_bank_run,CORNER)
 define flat_bank_run
-$(FLAT)/bank_$(1)/summary.rpt: $(FLAT)/bank/$(BANK_TOP).spef $(BANK_SDC) flow/flat/bank_budget.tcl
+$(FLAT)/bank_$(1)/summary.rpt: $(FLAT)/bank/$(BANK_TOP).spef $(BANK_SDC) flow/flat/bank_budget.tcl flow/flat/cells.tcl
 	mkdir -p $$(@D)
 	$(flat_env) FLAT_CORNER=$(1) FLAT_REPORTS=$$(@D) SDC=$(BANK_SDC) \
 	  $(PNR) -exit flow/flat/bank_budget.tcl > $$(@D)/timing.log 2>&1 || (tail -n 20 $$(@D)/timing.log; exit 1)
