@@ -31,39 +31,42 @@ proc span {net} {
 set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set resized {}
 set rerouted {}
-global_route -start_incremental
-foreach net $long_nets {
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^BUFx([0-9]+)} $master -> size] && $size < 12 && ![$inst isDoNotTouch]} {
-      $inst swapMaster $strong
-      lappend resized $inst
+# with nothing listed the routed database stays as it is
+if {[llength $long_nets]} {
+  global_route -start_incremental
+  foreach net $long_nets {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^BUFx([0-9]+)} $master -> size] && $size < 12 && ![$inst isDoNotTouch]} {
+        $inst swapMaster $strong
+        lappend resized $inst
+      }
+    }
+    set wire [$net getWire]
+    set span [span $net]
+    if {$wire ne "NULL" && $span > 40 && [ord::dbu_to_microns [$wire getLength]] > 1.5 * $span} { lappend rerouted $net }
+  }
+  detailed_placement
+  set touched $rerouted
+  foreach inst $resized {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { lappend touched [$iterm getNet] }
     }
   }
-  set wire [$net getWire]
-  set span [span $net]
-  if {$wire ne "NULL" && $span > 40 && [ord::dbu_to_microns [$wire getLength]] > 1.5 * $span} { lappend rerouted $net }
-}
-detailed_placement
-set touched $rerouted
-foreach inst $resized {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { lappend touched [$iterm getNet] }
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-}
-foreach net [lsort -unique $touched] {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-if {[llength $rerouted]} {
-  route_nets_on_layers M6-M7 [lmap net $rerouted { $net getName }]
-  foreach net $rerouted {
-    assign_ndr -ndr clock_trunk -net [$net getName]
+  if {[llength $rerouted]} {
+    route_nets_on_layers M6-M7 [lmap net $rerouted { $net getName }]
+    foreach net $rerouted {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+    }
   }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/long_nets_drc.rpt -verbose 1
 }
-global_route -end_incremental
-detailed_route -output_drc $reports/long_nets_drc.rpt -verbose 1
 puts "long nets: [llength $long_nets] nets, [llength $resized] drivers replaced, [llength $rerouted] routed on M6 and M7"
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
