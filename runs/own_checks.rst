@@ -139,6 +139,23 @@ failed the start. A copy of the top's routed DEF with ``g_bank[1].u_bank``
 moved 2 um east failed with channel W4/W3 at 13.988 um. A missing DEF failed
 the check.
 
+Bank unchanged
+--------------
+
+Command::
+
+    make bank-unchanged
+
+``make signoff`` keeps the SHA-256 of the bank's GDS, abstract and SS, TT and
+FF Liberty when the bank's sign-off run starts
+(``build/signoff/stlb_bank.sha256``), and the top's sign-off and release runs
+first check that those files are unchanged.
+
+Seen to fail. In a scratch clone holding copies of the release's five bank
+files and their hashes, the check passed, and then failed on the abstract
+after its ``SIZE`` was edited from 91.584 to 91.585 (``stlb_bank.lef:
+FAILED``, make exit 2).
+
 Not checked
 -----------
 
