@@ -53,10 +53,11 @@ bank-check: $(BANK)/floorplan/$(BANK_TOP).def $(BANK)/place/$(BANK_TOP).def
 	  || (grep -v '^\[INFO' $(BANK)/place/check.log; exit 1)
 	grep -h '^floorplan:\|^place:' $(BANK)/floorplan/check.log $(BANK)/place/check.log
 
-# abstract and timing views for the top, from the routed bank once it exists, else the placed one.
-# Each corner has a session of its own, since with several corners loaded every view gets the slow
-# clock-to-output. The views' SDC has no driving cells, which would count into every arc.
-BANK_VIEW_STAGE ?= $(if $(wildcard $(BANK)/route/stamp),route,place)
+# abstract and timing views for the top, from the routed bank. Each corner has a session of its own,
+# since with several corners loaded every view gets the slow clock-to-output. The views' SDC has no
+# driving cells, which would count into every arc. A top built from a clean checkout on the placed
+# bank's views (make top-gds alone) synthesized differently and failed global routing.
+BANK_VIEW_STAGE ?= route
 BANK_VIEW_CORNERS = SS TT FF
 BANK_VIEW_SDC = $(BANK)/views/$(BANK_TOP).views.sdc
 BANK_VIEWS = $(BANK)/views/$(BANK_TOP).lef $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK)/views/$(BANK_TOP)_$(corner).lib)

@@ -22,8 +22,7 @@ views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
 
 # bank: the abstract and Liberty that the top was built with, and the layout and netlist of the
-# finish stage. The bank's view rule takes the placed bank when make starts before the route
-# exists, so only views of the routed bank are copied.
+# finish stage. Only views that the stamp shows were written from the routed bank are copied.
 bank_views_routed = grep -qx 'route\|finish' $(BANK)/views/stamp \
 	|| { echo "$(BANK)/views was not written from the routed bank: run make bank-views again"; exit 1; }
 
