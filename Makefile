@@ -10,7 +10,7 @@ include flow/checks.mk
 include flow/flat.mk
 include flow/views.mk
 
-.PHONY: all synth place function-bank function-top layout-bank layout-top ci clean
+.PHONY: all synth place function-bank function-top layout-bank layout-top routing-top ci clean
 
 all: place
 
@@ -29,8 +29,14 @@ LAYOUT_CHECKS ?= placement,macros,grid,routing,slack
 layout-bank: $(BANK)/finish/$(BANK_TOP).gds
 	$(SIGNOFF) run signoff/stlb_bank.toml --only $(LAYOUT_CHECKS) -j 4 --out $(BUILD)/ci/stlb_bank.layout
 
+# The top's routing check has a run of its own. Its rule checks run one after another, and in a
+# shared run of four jobs they waited 4.6 minutes behind the timing corners.
+TOP_LAYOUT_CHECKS ?= placement,macros,grid,slack
 layout-top: $(TOP)/finish/$(TOP_TOP).gds
-	$(SIGNOFF) run signoff/stlb.toml --only $(LAYOUT_CHECKS) -j 4 --out $(BUILD)/ci/stlb.layout
+	$(SIGNOFF) run signoff/stlb.toml --only $(TOP_LAYOUT_CHECKS) -j 4 --out $(BUILD)/ci/stlb.layout
+
+routing-top: $(TOP)/finish/$(TOP_TOP).gds
+	$(SIGNOFF) run signoff/stlb.toml --only routing -j 1 --out $(BUILD)/ci/stlb.routing
 
 # Continuous integration. Every step runs once, with its log and result in $(CI)/steps, and make
 # runs steps side by side where none needs another's products: the function checks and the
@@ -38,28 +44,33 @@ layout-top: $(TOP)/finish/$(TOP_TOP).gds
 # GDS. A project check whose step name stands as a key in signoff/pending is reported open rather
 # than failed.
 CI = $(BUILD)/ci
-CI_JOBS ?= 5
+CI_JOBS ?= 6
 CI_STEPS = function-top function-bank xcheck \
 	bank-gds bank-netlist bank-views bank-check bank-early bank-equiv layout-bank scan-check-bank \
-	top-gds top-netlist top-check top-early top-equiv top-clock-check layout-top flat-timing scan-check-top \
+	top-gds routing-top layout-top top-early flat-timing top-netlist top-check top-equiv top-clock-check scan-check-top \
 	slvt-check util-check
 ci_result = $(CI)/steps/$(1).result
 
-# shell lines that make a target and set result to PASS, OPEN or FAIL: $(call check_result,TARGET,LOG)
-check_result = if $(MAKE) --no-print-directory $(1) > $(2) 2>&1; then result=PASS; \
+# shell lines that make a target and set result to PASS, OPEN or FAIL:
+# $(call check_result,TARGET,LOG[,COMMAND PREFIX])
+check_result = if $(3) $(MAKE) --no-print-directory $(1) > $(2) 2>&1; then result=PASS; \
 	elif grep -q "^$(1)[[:space:]]" signoff/pending 2>/dev/null; then result=OPEN; \
 	else result=FAIL; fi
 
+# The function checks wait for nothing and have the most time in hand, so they run at a lower
+# priority than the chain of the top's layout and its checks.
+CI_LOW_PRIORITY = function-top function-bank
+
 $(CI)/steps/%.result:
 	@mkdir -p $(@D); start=$$(date +%s); \
-	$(call check_result,$*,$(CI)/steps/$*.log); \
+	$(call check_result,$*,$(CI)/steps/$*.log,$(if $(filter $*,$(CI_LOW_PRIORITY)),nice -n 10)); \
 	echo "$$result $* $$(( $$(date +%s) - start )) s" | tee $@
 
 # the order between steps: each after the steps whose products it reads
 $(foreach step,bank-netlist bank-views bank-check bank-early layout-bank,$(call ci_result,$(step))): $(call ci_result,bank-gds)
 $(foreach step,bank-equiv scan-check-bank,$(call ci_result,$(step))): $(call ci_result,bank-netlist)
 $(call ci_result,top-gds): $(call ci_result,bank-views)
-$(foreach step,top-netlist top-check top-early top-clock-check layout-top flat-timing slvt-check util-check,\
+$(foreach step,top-netlist top-check top-early top-clock-check layout-top routing-top flat-timing slvt-check util-check,\
 	$(call ci_result,$(step))): $(call ci_result,top-gds)
 $(foreach step,top-equiv scan-check-top,$(call ci_result,$(step))): $(call ci_result,top-netlist) $(call ci_result,bank-netlist)
 
