@@ -412,3 +412,29 @@ the top takes two hours (7191 s here, most of it in ``drc`` and ``mutants``),
 only one whole run may go at a time, and it would not have ended in the
 time left. Release 1.0 therefore has sign-off's verdict at both levels, but the
 release bars only at the bank (Release notes).
+
+Top rebuilt from a clean clone
+------------------------------
+
+A clean clone of commit ac1dc95 ran ``make top-gds THREADS=8`` without a
+bank build before it. It failed in the route stage::
+
+    [INFO GRT-9038] Overflow: 7880 tracks on 6777 gcell edges, 6 edges short of tracks.
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The bank's rules chose the stage of its views when make started, and the bank
+had not routed then, so its views came from the placed bank (their stamp read
+``place``, every clock-to-output arc 0 ps). The top's synthesis against
+those views gave a different netlist, and the top's layout differed from the
+floorplan on. ``make signoff`` and CI were not affected, since both build
+the bank's GDS in a make run of its own before the views. The views now come
+from the routed bank always (commit c5370c3).
+
+The same clone, with that fix, ran ``make top-gds THREADS=8`` again in 1364 s,
+beside the top's release run. Every stage's DEF of the top, from the
+synthesis netlist to the finish stage, is the same byte for byte as in the
+release build, and so is the bank's SS Liberty. The two GDS files have the
+same 24,862,670 records, and only the library's and the 188 structures'
+date records differ (compared record by record). The stages took 35 s
+(synthesis), 32 s (place), 64 s (tree), 212 s (route), 563 s (ECO with its
+plan), 261 s (shift-mode hold), 155 s (long nets) and 10 s (finish).
