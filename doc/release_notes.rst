@@ -24,17 +24,17 @@ top's flow and the pending list and no file of the bank.
   SS and +7.4 ps at FF), the clock check (insertion 511.2 ps, skew 111.3 ps
   at SS), SLVT share, utilization and channels, both floorplan checks and
   the bank's hashes: all passed.
-- the release bars at the bank (``make release-bank``): SIGNOFF PASS, 29
-  checks.
+- the release bars (``make release-bank`` and ``make release-top``, on the
+  build of that ``make signoff``): SIGNOFF PASS at ``stlb_bank`` (29 checks) and at ``stlb`` (30 checks), with
+  every figure equal to the recorded runs'.
 
-The release bars at the top (``make release-top``) were not run. A whole run
-of the top takes two hours, only one whole run may go at a time, and it did
-not fit after the recorded runs. Until that run passes, 1.0 is signed off at
-both levels but released at the bank only.
+Version 1.0 is signed off and released at both levels.
 
 Open items
 ----------
 
-- The top's release run (``make release-top``).
 - The SRAM model has a typical view only, so every figure that rests on its
   timing is an estimate (Hand-off views).
+- The ``make signoff`` run of 1.0 spans two commits in one clone (above).
+  Both levels have not yet been signed off in one ``make signoff`` of a
+  single commit.

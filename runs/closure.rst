@@ -407,11 +407,28 @@ The release bars: ``make release-bank`` ran on the bank of that build::
 
     SIGNOFF PASS stlb_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's release run (``make release-top``) was not made: a whole run of
-the top takes two hours (7191 s here, most of it in ``drc`` and ``mutants``),
-only one whole run may go at a time, and it would not have ended in the
-time left. Release 1.0 therefore has sign-off's verdict at both levels, but the
-release bars only at the bank (Release notes).
+The top's release bars (``make release-top``) ran in the next session on the
+same build of the same clone, beside two rebuilds of the top in its first
+45 minutes (Top rebuilt from a clean clone, below) and alone after them. The
+bank's files were again found unchanged. It took 7068 s::
+
+    PASS  lvs          7 of 7 items passed, 1515 s
+    PASS  electrical   13 of 13 items passed, 1840 s
+    PASS  slack        42 of 42 items passed, 1845 s
+    PASS  ir           2 of 2 items passed, 2466 s
+    PASS  clocks       16 of 16 items passed, 4192 s
+    PASS  mutants      2 of 2 items passed, 6890 s
+    PASS  drc          3 of 3 items passed, 7068 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... die_area_um2=1.2921e+05 cell_area_um2=13773 wire_length_um=1.5206e+06 power_mw=453.43 period_ns=0.909 setup_slack_ns=0.019232 hold_slack_ns=0.007314 ...
+    SIGNOFF PASS stlb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every other check passed too, and the record check found every figure equal
+to the recorded run's (19 of 19 items).
+Release 1.0 has sign-off's verdict and its release bars at both levels
+(Release notes).
 
 Top rebuilt from a clean clone
 ------------------------------
