@@ -43,6 +43,9 @@ top, long nets (c)        finish    +17.4    0      +9.3  n/a       0   n/a    c
 make signoff, bank (e)    signoff   +77.1    0      +6.7  n/a       0   2,453  closure
 make signoff, top (e)     signoff   +19.2    0      +7.3  n/a       0   13,773 closure
 flat, make signoff (e)    finish    +17.4    0      +7.4  n/a       n/a n/a    closure
+release bars, top (e)     signoff   +19.2    0      +7.3  n/a       0   13,773 closure
+top alone, placed views   groute    n/a      n/a    n/a   7,880     n/a n/a    closure
+top alone, routed views   finish    +17.4    0      +9.3  n/a       0   n/a    closure
 ========================= ========= ======== ====== ===== ========= === ====== ================
 
 (a) On the layout before the final grid and scan order: it failed
