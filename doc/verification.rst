@@ -26,7 +26,10 @@ the design takes it.
 
 The page tables are kept per VMID and ASID as the history of each leaf slot,
 with the time of every change. A 2 MB or 1 GB region stays a leaf or a table
-for the whole run, so only the leaf descriptor of a page changes. A global
+for the whole run, so only the leaf descriptor of a page changes. The one
+exception is the multiple-hit case, where a 4 KB table becomes a 2 MB leaf
+that maps the same frames. Its 4 KB leaves leave the table at that time, and a
+response is then checked against the 2 MB leaf. A global
 descriptor is written to every ASID of its VMID, because any ASID can hit the
 entry that another ASID installed. The walker reads the tables when it accepts
 a walk, sets the dirty bit of a writable leaf on a store, and returns the line
@@ -65,7 +68,7 @@ Checks in every run:
 - ``inv_ready`` stays low from the transfer until ``inv_done``, and ``inv_done`` only follows a transfer;
 - ``walk_valid`` and the walk fields hold until ``walk_ready``, and a ``walk_id`` is not reused before its fill;
 - control outputs are never unknown after reset;
-- ERR_COUNT is 0 at the end of runs without injection;
+- ERR_COUNT is 0 at the end of runs without injection, or the number of multiple hits made in ``+test=multihit``;
 - a watchdog ends the run after a fixed number of cycles.
 
 Runs
@@ -124,6 +127,15 @@ Plusargs                               Covers                                   
 ``+test=random +seed=3``
 ``+test=invalidate +seed=2``           As ``+test=invalidate`` and ``+test=resets``, with other traffic and    as there
 ``+test=resets +seed=2``               other reset phases.
+``+test=multihit``                     In every bank, a 4 KB cluster is filled, its region's table becomes a 2 all checks, that lookup walks and gets
+                                       MB leaf over the same frames, and a page of the region outside the      exactly the fill response, one
+                                       cluster installs the 2 MB page in the FA array. A page of the cluster   multiple-hit report for the bank in
+                                       then hits both.                                                         ERR_COUNT and ERR_LAST
+``+test=invdone``                      FILL and INV_PAGE timing as in ``+test=invalidate``, then in every bank all checks, ``inv_done`` 3 edges later
+                                       two invalidations in a row, each with its operation in the bank held by behind the held bank after each
+                                       a FILL. A miss issued between the first one's transfer and its          invalidation
+                                       operation starts the second FILL's walk, so the bank's last result is
+                                       the first one's ``RSP_DONE`` when the second one reaches it.
 ====================================== ======================================================================= ==========================================
 
 Every run starts with both resets asserted together. The resets run holds
@@ -154,8 +166,8 @@ inv_against_walk            ``+test=invalidate``         walk outstanding at a p
                                                          kind); a lookup after ``inv_done`` walks again
 inv_done_after_marked_fill  ``+test=invalidate``         walk outstanding at INV_PAGE, line 60 edges after the transfer. Its
                                                          response leaves before ``inv_done``, and the page walks again. The
-                                                         walk keeps its 4 KB leaf, because the reference page table never
-                                                         changes a region's level.
+                                                         walk keeps its 4 KB leaf, because this run never changes a
+                                                         region's level.
 inv_done_drain              ``+test=invalidate``         as above with the line at every edge from T+5 to T+11, around the
                                                          last ``RSP_DONE`` at T+8
 inv_page_large_other_bank   ``+test=invalidate``         2 MB page installed in two banks, changed, INV_PAGE of a page of the
@@ -207,7 +219,10 @@ way of one bank.
   walk and the others must hit.
 - Parity: a bad data word in each way of each bank, each found by a lookup.
 - ``inv_done``: each bank in turn has its invalidation operation held three
-  cycles by a FILL.
+  cycles by a FILL, once after a miss in the bank and once, in a second run,
+  right after the previous invalidation's ``RSP_DONE``.
+- Multiple hit: in each bank a 4 KB cluster and a 2 MB page over it, hit by
+  one lookup.
 - INV_PAGE of one page of eight clusters in each bank, four in each of two
   sets, whose data parity group 1 is even in one set and odd in the other.
   The rest of each cluster must then hit a load and a store, so that the
@@ -251,19 +266,38 @@ multiple-hit term                             needs two matching FA entries. The
                                               every overlapping entry, so no run gives two.
 ============================================= ==============================================================
 
-One survivor is observable but not reached: ``multi_hit`` stuck at 0 in one
-bank. Two entries that match one lookup arise only when a region's page
-table changes level (a 4 KB table replaced by a 2 MB leaf) while a
-translation of it is held, because the fill rules clear duplicates within
-the ways and within the FA array. The reference page table keeps every
-region at one level, so no run makes a multiple hit.
+Two more survivors of the last sign-off run are observable at the ports, and
+each now has a run of its own. Both were checked on a copy of the one RTL file
+with the mutant, built as the sign-off builds the bench.
 
-A second survivor is observable: ``bank_done`` of bank 1 taken from the
-result type alone, so that the invalidate unit counts bank 1 done whenever
-its last result was ``RSP_DONE``. Random invalidation traffic caught it once
-(a response with tag 0 on port 0 that no request had), but no directed case
-yet reproduces the sequence, and the case that holds each bank's
-invalidation operation behind a FILL does not reach it.
+``multi_hit`` stuck at 0 in the single-hit term of one bank is caught by
+``+test=multihit``. Two entries that match one lookup arise only when a
+region's page table changes level while a translation of it is held, because
+the fill rules clear duplicates within the ways and within the FA array. The
+run makes that case in every bank. With the mutant, the lookup of the cluster
+under the 2 MB page gives ``RSP_RESP`` with a zero payload, so its port
+receives a fault response that no walk gave, and the run fails at that check.
+The multiple-hit report is still made, because it takes the unmutated term,
+so the error log alone would not show the mutant. With the mutant placed in
+each of the eight banks in turn, the run failed in each. On the design it
+passes in 2,177 cycles with eight reports in ERR_COUNT.
+
+``bank_done`` of bank 1 taken from the result type alone, so that the
+invalidate unit counts bank 1 done whenever its last result was
+``RSP_DONE``, is caught by ``+test=invdone``. Every bank gives its
+``RSP_DONE`` at the same latency, and the eight cycles of drain cover the
+three cycles by which a FILL can hold one bank's operation. An early count
+therefore shows at the ports only as an early ``inv_done``, and only when the
+held bank's last result is an ``RSP_DONE``. In the case that holds each bank
+behind a FILL in ``+test=invalidate``, that result is the miss that started
+the FILL's walk. With the mutant, the second invalidation of bank 1 gives
+``inv_done`` 18 edges after its transfer instead of 21, and the run fails
+there (seeds 1 and 2). It fails in the same way with the mutant moved to each
+of the other banks. Both ``+test=invalidate`` runs and the three random runs
+pass on the mutant. On the design the run passes in 1,611 cycles.
+
+Both runs were added after the last sign-off run, so the figures below do not
+include them.
 
 Figures of the sign-off command (``--only lock,design,bench,coverage,mutants``):
 

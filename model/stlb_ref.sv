@@ -163,7 +163,8 @@ package stlb_ref_pkg;
   // page tables of every address space, kept as the history of each leaf slot.
   // A 2 MB region is a 2 MB leaf or a 4 KB table for its whole life, and a 1 GB
   // region a 1 GB leaf or lower tables, so that the walk of a page always ends
-  // at the same level and only the leaf descriptor there changes.
+  // at the same level and only the leaf descriptor there changes. The one
+  // exception is table_to_2m_leaf, which replaces a 4 KB table by a 2 MB leaf.
   class stlb_ref;
     longint          stamp;
     leaf_slot        slots[logic [63:0]];
@@ -272,6 +273,19 @@ package stlb_ref_pkg;
         if (spaces[i][23:16] == vmid)
           set_leaf_one(level, vmid, spaces[i][15:0], va, desc, when);
       end
+    endfunction
+
+    // the 4 KB leaves of the region leave the table as the 2 MB leaf enters it
+    function void table_to_2m_leaf(logic [7:0] vmid, logic [15:0] asid, logic [35:0] va, logic [63:0] desc);
+      logic [35:0] base;
+      base = {va[35:9], 9'h000};
+      for (int j = 0; j < 512; j++) begin
+        logic [63:0] key;
+        key = slot_key(0, vmid, asid, base + 36'(j));
+        if (slots.exists(key) && slots[key].versions.size() != 0) slots[key].versions[$].stop = stamp + 1;
+      end
+      table_2m.delete(slot_key(1, vmid, asid, va));
+      set_leaf(1, vmid, asid, va, desc);
     endfunction
 
     function logic [63:0] junk_desc();
