@@ -30,13 +30,14 @@ layout-bank: $(BANK)/finish/$(BANK_TOP).gds
 	$(SIGNOFF) run signoff/stlb_bank.toml --only $(LAYOUT_CHECKS) -j 4 --out $(BUILD)/ci/stlb_bank.layout
 
 # The top's routing check has a run of its own. Its rule checks run one after another, and in a
-# shared run of four jobs they waited 4.6 minutes behind the timing corners.
+# shared run of four jobs they waited 4.6 minutes behind the timing corners. Each takes the run's
+# job count as its thread count: with one job the check took 18 minutes against 14.
 TOP_LAYOUT_CHECKS ?= placement,macros,grid,slack
 layout-top: $(TOP)/finish/$(TOP_TOP).gds
 	$(SIGNOFF) run signoff/stlb.toml --only $(TOP_LAYOUT_CHECKS) -j 4 --out $(BUILD)/ci/stlb.layout
 
 routing-top: $(TOP)/finish/$(TOP_TOP).gds
-	$(SIGNOFF) run signoff/stlb.toml --only routing -j 1 --out $(BUILD)/ci/stlb.routing
+	$(SIGNOFF) run signoff/stlb.toml --only routing -j 6 --out $(BUILD)/ci/stlb.routing
 
 # Continuous integration. Every step runs once, with its log and result in $(CI)/steps, and make
 # runs steps side by side where none needs another's products: the function checks and the
