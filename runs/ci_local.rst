@@ -84,3 +84,34 @@ A fifth run, of commit e4841fb (the slew check's preamble folded), started
 alone with the default five steps at a time, was stopped after 30 minutes to
 land between runs: 21 of its 22 steps had passed, and ``layout-top`` (the
 top's layout checks by sign-off) was still running. It has no verdict.
+
+Sixth run, routing check apart
+------------------------------
+
+``bash .ci/run`` ran from a fresh clone of commit 40f4623 with an empty HOME
+and a bare ``PATH``, alone on the machine but for a testbench run of two
+jobs. The top's routing check had a step of its own at one job, the function
+checks ran at a lower priority, and six steps went at a time. It passed in
+2868 s (48 minutes)::
+
+    PASS function-top 1790 s
+    PASS top-gds 1500 s
+    PASS routing-top 1315 s
+    PASS function-bank 1050 s
+    PASS layout-top 658 s
+    23 passed, 0 failed
+    open (listed in signoff/pending): 0
+
+The chain that sets the time is the bank (81 s), the top's flow to GDS and
+its routing check. The routing check runs its rule checks one after another
+with the run's job count as their thread count, so at one job it took
+1315 s against about 860 s in the shared run of four jobs. The same check,
+run again on this build at six jobs (``signoff run signoff/stlb.toml --only
+routing -j 6``), took 529 s, and the step now runs so (commit 7498b5c). With
+that figure the chain comes to about 2110 s (35 minutes), beside 1790 s for
+the top's function checks. No whole CI run of that commit has been made
+here.
+
+The top's flow takes 1364 s to 1500 s on this machine, 563 s of it in the
+ECO stage's repeated incremental routes, and the routing check at least
+529 s, so the 30-minute aim is not met by scheduling alone.
