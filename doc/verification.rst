@@ -68,7 +68,7 @@ Checks in every run:
 - ``inv_ready`` stays low from the transfer until ``inv_done``, and ``inv_done`` only follows a transfer;
 - ``walk_valid`` and the walk fields hold until ``walk_ready``, and a ``walk_id`` is not reused before its fill;
 - control outputs are never unknown after reset;
-- ERR_COUNT is 0 at the end of runs without injection, or the number of multiple hits made in ``+test=multihit``;
+- ERR_COUNT is 0 at the end of runs without injection;
 - a watchdog ends the run after a fixed number of cycles.
 
 Runs
@@ -99,19 +99,20 @@ Plusargs                               Covers                                   
                                        clusters with ``walk_ready`` held low for 1,500 cycles, then released   walks while the table is full
                                        with random delays; then shared clusters.
 ``+test=invalidate``                   Directed first: INV_PAGE hold-off, lookups and FILLs timed against      all checks, hold-off of 14 down to 10
-                                       INV_PAGE, an invalidation operation held by a FILL in each bank, marked cycles, ``inv_done`` 3 edges later behind
-                                       walks with the line at 60 edges and around the last ``RSP_DONE``, a 2   a held bank, marked responses before
-                                       MB page in two banks, each sweep kind in every bank. Then random        ``inv_done``, swept entries exactly by
-                                       traffic on ports 0 to 5; 48 invalidations of every kind after a page    kind
-                                       table change, with lookups of the changed page at the transfer edge,
+                                       INV_PAGE, an invalidation operation held by a FILL in each bank, once   cycles, ``inv_done`` 3 edges later behind
+                                       after a miss and once right after the bank's previous ``RSP_DONE``,     a held bank, marked responses before
+                                       marked walks with the line at 60 edges and around the last              ``inv_done``, swept entries exactly by
+                                       ``RSP_DONE``, a 2 MB page in two banks, each sweep kind in every bank.  kind
+                                       Then random traffic on ports 0 to 5; 48 invalidations of every kind
+                                       after a page table change, with lookups of the changed page at the transfer edge,
                                        one cycle later and after ``inv_done``; a walk held outstanding at the
                                        transfer for each kind, and a 2 MB walk against INV_PAGE of another
                                        page of the same 2 MB page, each looked up again after.
 ``+test=parity``                       PLRU of every set of banks 4 and 5; INJECT on the tag word and the data all checks, ERR_COUNT and ERR_LAST equal
                                        word, then lookup, INV_PAGE and FILL over the bad word, INV_PAGE of     to the prediction after every step
                                        another cluster of the set, a FILL of another cluster of the same set,
-                                       the parity check switched off and on, ERR_CLEAR, a bad data word in
-                                       every way of every bank.
+                                       the parity check switched off and on, a multiple hit in every bank
+                                       (below), ERR_CLEAR, a bad data word in every way of every bank.
 ``+test=control``                      PLRU of every set of banks 6 and 7; CTRL enable and parity enable       all checks, every lookup with enable 0
                                        changed in mid-traffic, ID, CTRL and INJECT read back, writes to ID,    walked, nothing installed with enable 0
                                        addresses outside the map; a fill with enable 0 and an entry held
@@ -127,15 +128,6 @@ Plusargs                               Covers                                   
 ``+test=random +seed=3``
 ``+test=invalidate +seed=2``           As ``+test=invalidate`` and ``+test=resets``, with other traffic and    as there
 ``+test=resets +seed=2``               other reset phases.
-``+test=multihit``                     In every bank, a 4 KB cluster is filled, its region's table becomes a 2 all checks, that lookup walks and gets
-                                       MB leaf over the same frames, and a page of the region outside the      exactly the fill response, one
-                                       cluster installs the 2 MB page in the FA array. A page of the cluster   multiple-hit report for the bank in
-                                       then hits both.                                                         ERR_COUNT and ERR_LAST
-``+test=invdone``                      FILL and INV_PAGE timing as in ``+test=invalidate``, then in every bank all checks, ``inv_done`` 3 edges later
-                                       two invalidations in a row, each with its operation in the bank held by behind the held bank after each
-                                       a FILL. A miss issued between the first one's transfer and its          invalidation
-                                       operation starts the second FILL's walk, so the bank's last result is
-                                       the first one's ``RSP_DONE`` when the second one reaches it.
 ====================================== ======================================================================= ==========================================
 
 Every run starts with both resets asserted together. The resets run holds
@@ -266,38 +258,45 @@ multiple-hit term                             needs two matching FA entries. The
                                               every overlapping entry, so no run gives two.
 ============================================= ==============================================================
 
-Two more survivors of the last sign-off run are observable at the ports, and
-each now has a run of its own. Both were checked on a copy of the one RTL file
-with the mutant, built as the sign-off builds the bench.
+Two more survivors of the release's sign-off run are observable at the
+ports, and each now has a directed case. Sign-off allows the bench at most
+twelve runs, so both cases sit in existing runs. Each was checked on a copy
+of the one RTL file with the mutant, built as the sign-off builds the bench.
 
-``multi_hit`` stuck at 0 in the single-hit term of one bank is caught by
-``+test=multihit``. Two entries that match one lookup arise only when a
-region's page table changes level while a translation of it is held, because
-the fill rules clear duplicates within the ways and within the FA array. The
-run makes that case in every bank. With the mutant, the lookup of the cluster
-under the 2 MB page gives ``RSP_RESP`` with a zero payload, so its port
-receives a fault response that no walk gave, and the run fails at that check.
-The multiple-hit report is still made, because it takes the unmutated term,
-so the error log alone would not show the mutant. With the mutant placed in
-each of the eight banks in turn, the run failed in each. On the design it
-passes in 2,177 cycles with eight reports in ERR_COUNT.
+``multi_hit`` stuck at 0 in the single-hit term of one bank is caught by the
+multiple-hit case of ``+test=parity``. Two entries that match one lookup
+arise only when a region's page table changes level while a translation of
+it is held, because the fill rules clear duplicates within the ways and
+within the FA array. In every bank the case fills a 4 KB cluster, turns its
+region's table into a 2 MB leaf over the same frames, installs the 2 MB page
+through a page of the region outside the cluster, and then looks up a page
+of the cluster, which must walk and log one multiple-hit report. With the
+mutant that lookup gives ``RSP_RESP`` with a zero payload, so its port
+receives a fault response that no walk gave, and the run fails there. The
+multiple-hit report is still made, because it takes the unmutated term, so
+the error log alone would not show the mutant.
 
 ``bank_done`` of bank 1 taken from the result type alone, so that the
 invalidate unit counts bank 1 done whenever its last result was
-``RSP_DONE``, is caught by ``+test=invdone``. Every bank gives its
-``RSP_DONE`` at the same latency, and the eight cycles of drain cover the
-three cycles by which a FILL can hold one bank's operation. An early count
-therefore shows at the ports only as an early ``inv_done``, and only when the
-held bank's last result is an ``RSP_DONE``. In the case that holds each bank
-behind a FILL in ``+test=invalidate``, that result is the miss that started
-the FILL's walk. With the mutant, the second invalidation of bank 1 gives
-``inv_done`` 18 edges after its transfer instead of 21, and the run fails
-there (seeds 1 and 2). It fails in the same way with the mutant moved to each
-of the other banks. Both ``+test=invalidate`` runs and the three random runs
-pass on the mutant. On the design the run passes in 1,611 cycles.
+``RSP_DONE``, is caught by the second held-invalidation case of
+``+test=invalidate``. Every bank gives its ``RSP_DONE`` at the same latency,
+and the eight cycles of drain cover the three cycles by which a FILL can
+hold one bank's operation. An early count therefore shows at the ports only
+as an early ``inv_done``, and only when the held bank's last result is an
+``RSP_DONE``. In the first held case that result is the miss that started
+the FILL's walk. The second case runs two held invalidations in a row, with
+the miss of the second FILL issued between the first one's transfer and its
+operation. With the mutant, the second invalidation of bank 1 gives
+``inv_done`` 18 edges after its transfer instead of 21, and both
+``+test=invalidate`` runs fail there.
 
-Both runs were added after the last sign-off run, so the figures below do not
-include them.
+Each case was first written as a run of its own, and there the mutant
+failed it with the mutant placed in each of the eight banks in turn. A
+sign-off run with those two runs added failed its design check
+(``bench/runs: 14 runs (at most 12)``), so the cases were folded into the
+existing runs and rerun on the mutants as drawn (bank 6 and bank 1). On the
+design every run passes, and the nine runs without the new cases print the
+same as before.
 
 Figures of the sign-off command (``--only lock,design,bench,coverage,mutants``):
 
