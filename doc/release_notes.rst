@@ -35,6 +35,9 @@ Open items
 
 - The SRAM model has a typical view only, so every figure that rests on its
   timing is an estimate (Hand-off views).
-- The ``make signoff`` run of 1.0 spans two commits in one clone (above).
-  Both levels have not yet been signed off in one ``make signoff`` of a
-  single commit.
+- The ``make signoff`` run of 1.0 spans two commits in one clone (above). A
+  later run of one commit (7498b5c, same layouts) failed only the top's
+  design check, on two testbench runs added after 1.0 (14 runs against 12),
+  which were then folded into existing runs (record Closure runs, One
+  commit, after the release). Both levels have not yet passed one
+  ``make signoff`` of a single commit.

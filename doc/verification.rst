@@ -305,11 +305,14 @@ Level                  Mutants, all   Control        Lines          Branches
 ====================== ============== ============== ============== ==============
 top, before            23 of 30       7 of 20        99.8 %         98.6 %
 top, after             28 of 30       17 of 20       99.8 %         99.2 %
+top, two new cases     29 of 30       18 of 20       99.8 %         99.2 %
 bank, earlier run      9 of 30        2 of 20        93.1 %         85.9 %
 bank, after            26 of 30       20 of 20       100 %          100 %
 ====================== ============== ============== ============== ==============
 
-The bars are 26 of 30, 14 of 20 and 90 %. The bank's earlier figures come
+The row of the two new cases comes from the top's whole run of commit
+7498b5c (Closure runs, One commit, after the release), where they were runs
+of their own. The bars are 26 of 30, 14 of 20 and 90 %. The bank's earlier figures come
 from an older bench. The store refill of every FA entry was added after the
 last sign-off run. Run by hand on that run's mutated bank, it also catches
 the mutant that drops entry 1 from the lowest-match subtraction, so the

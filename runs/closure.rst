@@ -455,3 +455,32 @@ same 24,862,670 records, and only the library's and the 188 structures'
 date records differ (compared record by record). The stages took 35 s
 (synthesis), 32 s (place), 64 s (tree), 212 s (route), 563 s (ECO with its
 plan), 261 s (shift-mode hold), 155 s (long nets) and 10 s (finish).
+
+One commit, after the release
+-----------------------------
+
+``make signoff SIGNOFF_JOBS=6`` ran in a clean clone of commit 7498b5c, so
+that both levels and the project's checks come from one commit. That commit
+holds the flow of the release (the rebuilt layouts equal the release's: the
+bank's views and the top's DEF byte for byte, both GDS files but for their
+date records) and two new runs of the testbench. It took 7862 s::
+
+    SIGNOFF PASS stlb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    FAIL  design       13 of 14 items passed, 87 s
+            fail bench/runs: 14 runs (at most 12)
+    PASS  bench        18 of 18 items passed, 875 s
+    PASS  mutants      2 of 2 items passed, 4764 s
+    PASS  drc          3 of 3 items passed, 4825 s
+    SIGNOFF FAIL stlb (not signed off): 28 passed; failed: design; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every project check passed, and runs/signoff.csv came out unchanged. The
+top's mutant figures rose from 28 to 29 of 30 (all) and from 17 to 18 of 20
+(control), the two new runs catching the survivors they were written for.
+
+The design check allows the bench twelve runs. The two new cases were
+therefore folded into the parity and invalidate runs (commit f425fd5), where
+they still catch both mutants on copies of the RTL. On that commit
+``signoff run signoff/stlb.toml --only lock,design,bench,coverage,mutants``
+passed design (14 of 14) and bench (16 of 16). The whole run of that commit
+was not made in this session, so the design is signed off at the release's
+commits and this one-commit run stands failed on its design check.
