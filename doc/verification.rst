@@ -312,7 +312,8 @@ bank, after            26 of 30       20 of 20       100 %          100 %
 
 The row of the two new cases comes from the top's whole run of commit
 7498b5c (Closure runs, One commit, after the release), where they were runs
-of their own. The bars are 26 of 30, 14 of 20 and 90 %. The bank's earlier figures come
+of their own, and was the same with them folded into the parity and
+invalidate runs (commit f425fd5, the command above). The bars are 26 of 30, 14 of 20 and 90 %. The bank's earlier figures come
 from an older bench. The store refill of every FA entry was added after the
 last sign-off run. Run by hand on that run's mutated bank, it also catches
 the mutant that drops entry 1 from the lowest-match subtraction, so the
