@@ -31,7 +31,8 @@ layout-bank: $(BANK)/finish/$(BANK_TOP).gds
 
 # The top's routing check has a run of its own. Its rule checks run one after another, and in a
 # shared run of four jobs they waited 4.6 minutes behind the timing corners. Each takes the run's
-# job count as its thread count: with one job the check took 18 minutes against 14.
+# job count as its thread count: with one job the check took 22 minutes, against 14 in the shared
+# run and 9 with six jobs.
 TOP_LAYOUT_CHECKS ?= placement,macros,grid,slack
 layout-top: $(TOP)/finish/$(TOP_TOP).gds
 	$(SIGNOFF) run signoff/stlb.toml --only $(TOP_LAYOUT_CHECKS) -j 4 --out $(BUILD)/ci/stlb.layout

@@ -211,8 +211,8 @@ way of one bank.
   walk and the others must hit.
 - Parity: a bad data word in each way of each bank, each found by a lookup.
 - ``inv_done``: each bank in turn has its invalidation operation held three
-  cycles by a FILL, once after a miss in the bank and once, in a second run,
-  right after the previous invalidation's ``RSP_DONE``.
+  cycles by a FILL, once after a miss in the bank and once right after the
+  previous invalidation's ``RSP_DONE``.
 - Multiple hit: in each bank a 4 KB cluster and a 2 MB page over it, hit by
   one lookup.
 - INV_PAGE of one page of eight clusters in each bank, four in each of two

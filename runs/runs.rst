@@ -46,6 +46,9 @@ flat, make signoff (e)    finish    +17.4    0      +7.4  n/a       n/a n/a    c
 release bars, top (e)     signoff   +19.2    0      +7.3  n/a       0   13,773 closure
 top alone, placed views   groute    n/a      n/a    n/a   7,880     n/a n/a    closure
 top alone, routed views   finish    +17.4    0      +9.3  n/a       0   n/a    closure
+CI, routing apart         all       n/a      n/a    n/a   n/a       n/a n/a    ci_local
+make signoff, 1 commit (f) signoff   +19.2    0      +7.3  n/a       0   13,773 closure
+top function, cases in    signoff   n/a      n/a    n/a   n/a       n/a n/a    closure
 ========================= ========= ======== ====== ===== ========= === ====== ================
 
 (a) On the layout before the final grid and scan order: it failed
@@ -59,3 +62,5 @@ edges that still had free tracks.
 recorded ``make signoff`` run, whose flow held every pin to 180 ps of slew;
 that limit was reverted after it. (e) The release run: bank part at commit 51ac77a,
 top part at commit 44586f5 in the same clean clone, both SIGNOFF PASS.
+(f) Commit 7498b5c: bank SIGNOFF PASS; the top failed its design check
+alone (14 bench runs against 12), mended by commit f425fd5.
