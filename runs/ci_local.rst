@@ -110,8 +110,22 @@ run again on this build at six jobs (``signoff run signoff/stlb.toml --only
 routing -j 6``), took 529 s, and the step now runs so (commit 7498b5c). With
 that figure the chain comes to about 2110 s (35 minutes), beside 1790 s for
 the top's function checks. No whole CI run of that commit has been made
-here.
+here then (see the seventh run).
 
-The top's flow takes 1364 s to 1500 s on this machine, 563 s of it in the
-ECO stage's repeated incremental routes, and the routing check at least
-529 s, so the 30-minute aim is not met by scheduling alone.
+Seventh run, final schedule
+---------------------------
+
+``bash .ci/run`` ran from a fresh clone of commit 61396b8 with an empty HOME
+and a bare ``PATH``, alone on the machine, with the routing step at six jobs.
+It passed in 1808 s (30.1 minutes)::
+
+    PASS function-top 1583 s
+    PASS function-bank 1001 s
+    PASS top-gds 1216 s
+    PASS routing-top 513 s
+    PASS layout-top 536 s
+    23 passed, 0 failed
+    open (listed in signoff/pending): 0
+
+The chain of the bank, the top's flow and its routing check set the time,
+with the top's function checks ending close behind it.

@@ -47,6 +47,7 @@ release bars, top (e)     signoff   +19.2    0      +7.3  n/a       0   13,773 c
 top alone, placed views   groute    n/a      n/a    n/a   7,880     n/a n/a    closure
 top alone, routed views   finish    +17.4    0      +9.3  n/a       0   n/a    closure
 CI, routing apart         all       n/a      n/a    n/a   n/a       n/a n/a    ci_local
+CI, routing at six jobs   all       n/a      n/a    n/a   n/a       n/a n/a    ci_local
 make signoff, 1 commit (f) signoff   +19.2    0      +7.3  n/a       0   13,773 closure
 top function, cases in    signoff   n/a      n/a    n/a   n/a       n/a n/a    closure
 ========================= ========= ======== ====== ===== ========= === ====== ================
