@@ -129,3 +129,24 @@ It passed in 1808 s (30.1 minutes)::
 
 The chain of the bank, the top's flow and its routing check set the time,
 with the top's function checks ending close behind it.
+
+The CI run of the submission at commit 2b5ab77
+-----------------------------------------------
+
+The project's CI ran on commit 2b5ab77 (the seventh run's commit and its
+record) and failed with exit code 1 after 1179 s. Its output was not kept,
+so the failing step and its message were not seen, and the cause below is
+inferred, not shown. At the end of the session that made that commit, the
+machine's disk had 5.1 GB free, with about 109 GB in the build caches of
+earlier runs; a CI build holds 6.4 GB at its end (the seventh run's), and
+1179 s falls inside the top's flow to GDS (1216 s in the seventh run), where
+most of that is written. Nothing else in the commit had changed since the
+seventh run passed on 61396b8.
+
+What changed: the old caches were removed (93 GB free afterwards), and
+``.ci/run`` now prints the free space under ``build/`` and ``/tmp`` and
+stops with ``FAIL disk`` when either has less than 12 GB (commit 888b406),
+so that a full disk shows as itself and not as a failure inside a stage.
+The check was seen to fail with the bar set to 100000 GB
+(``CI_MIN_FREE_GB=100000 bash .ci/run``, exit 1 after the line
+``FAIL disk: less than 100000 GB free at build``).
