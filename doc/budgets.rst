@@ -232,7 +232,9 @@ Flat arrivals of the release
 The tables below are written by ``flow/flat/table.tcl`` in ``make
 flat-timing``, run by ``make signoff`` of the release (record Closure runs,
 Release run) on the top of commit 44586f5 with the bank signed off in the
-same clone. They are counted as above. A group marked ``shift`` binds no
+same clone. The one-commit ``make signoff`` of 1.0 (commit 888b406, record
+Closure runs, One commit: make signoff and release of 888b406) wrote the
+same 62 report files, byte for byte, this table among them. They are counted as above. A group marked ``shift`` binds no
 path in that mode (Modes), and its figure is given for reference.
 
 Largest figures at SS, ``func``, in ps:

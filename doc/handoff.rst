@@ -161,7 +161,9 @@ fails on a figure that only one side gives, and on a difference over 5 ps.
 ``build/views/compare/compare.rpt``.
 
 The run was ``make views-compare`` on the build of the release run (record
-Closure runs, Release run), with 15
+Closure runs, Release run), and again on the build of the one-commit run of
+1.0 (One commit: make signoff and release of 888b406) with the same figures,
+with 15
 ports of the bank and 30 of the top at SS, TT and FF. It passed. The largest
 difference, model less layout, is 0.4 ps in the bank (``err_valid``,
 late clock to output at SS) and 0.7 ps at the top (``apb_prdata[0]``, late

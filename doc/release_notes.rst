@@ -9,10 +9,10 @@ at RTL freeze, both levels implemented at the frozen outline, the bank's
 port budgets in their second version, and the views that ``make views``
 writes (Hand-off views).
 
-Version 1.0 comes from one ``make signoff`` in a clean clone (record Closure
-runs, Release run): the bank's part at commit 51ac77a, and the top's part and
-the project's checks at commit 44586f5 in the same clone, which changed the
-top's flow and the pending list and no file of the bank.
+Version 1.0 comes from one ``make signoff`` in a clean clone of commit
+888b406 (record Closure runs, One commit: make signoff and release of
+888b406), which built both levels, their views and the top's ECO stages
+from nothing and ran both levels' sign-off and the project's checks.
 
 - ``stlb_bank``: SIGNOFF PASS, 28 checks, recorded (setup +77.1 ps at SS,
   hold +6.7 ps at FF, drop 0.61% and 0.58%).
@@ -24,9 +24,15 @@ top's flow and the pending list and no file of the bank.
   SS and +7.4 ps at FF), the clock check (insertion 511.2 ps, skew 111.3 ps
   at SS), SLVT share, utilization and channels, both floorplan checks and
   the bank's hashes: all passed.
-- the release bars (``make release-bank`` and ``make release-top``, on the
-  build of that ``make signoff``): SIGNOFF PASS at ``stlb_bank`` (29 checks) and at ``stlb`` (30 checks), with
-  every figure equal to the recorded runs'.
+- the release bars (``make release``, on the build of that ``make
+  signoff``): SIGNOFF PASS at ``stlb_bank`` (29 checks) and at ``stlb`` (30
+  checks), with every figure equal to the recorded runs'.
+
+An earlier cut of 1.0 ran the bank's part of ``make signoff`` at commit
+51ac77a and the top's part at commit 44586f5 in the same clone (record
+Closure runs, Release run). Its layouts are the same (every top DEF byte for
+byte), and so are its figures; the cut above replaces it, so that the whole
+run is one commit.
 
 Version 1.0 is signed off and released at both levels.
 
@@ -35,9 +41,23 @@ Open items
 
 - The SRAM model has a typical view only, so every figure that rests on its
   timing is an estimate (Hand-off views).
-- The ``make signoff`` run of 1.0 spans two commits in one clone (above). A
-  later run of one commit (7498b5c, same layouts) failed only the top's
-  design check, on two testbench runs added after 1.0 (14 runs against 12),
-  which were then folded into existing runs (record Closure runs, One
-  commit, after the release). Both levels have not yet passed one
-  ``make signoff`` of a single commit.
+- Margins held at the release: clock skew 111.3 ps at SS against 120 ps;
+  flat hold +7.4 ps at FF; the top's hold +7.3 ps (record Closure runs).
+- The top's drop is judged where sign-off feeds each bank's current (the
+  banks' middle row); the analysis with the current along the bank's pins
+  (0.75%) was run by hand, and no project check repeats it (Floorplan,
+  Bank current at the middle row).
+- Three mutants survive the top's bench (27, 98 and 109) and three the
+  bank's (6, 16 and 29) in the runs of 1.0, each with its reason
+  (Verification, Mutants).
+- Scripts: ``flow/flat/table.tcl`` types in both budget versions rather than
+  reading them from the constraints; the ECO and shift-mode hold stages find
+  their figures by reading SDC text and fail when they find none; the
+  long-nets stage picks nets by a 1.5 times span rule, a heuristic.
+- Not traced: why the grid variant with only the middle M6 pair wide took
+  about 10,000 hold buffers (Floorplan); the history of ``apb_psel``'s flat
+  hold (record Closure runs).
+- CI ran in 1808 s, at the edge of its 30-minute aim; the top's flow (its
+  ECO stage's incremental routes) and sign-off's routing check set it. The
+  submitted CI run of commit 2b5ab77 failed, most likely on a full disk
+  (record CI from a clean clone).

@@ -104,10 +104,11 @@ Plusargs                               Covers                                   
                                        marked walks with the line at 60 edges and around the last              ``inv_done``, swept entries exactly by
                                        ``RSP_DONE``, a 2 MB page in two banks, each sweep kind in every bank.  kind
                                        Then random traffic on ports 0 to 5; 48 invalidations of every kind
-                                       after a page table change, with lookups of the changed page at the transfer edge,
-                                       one cycle later and after ``inv_done``; a walk held outstanding at the
-                                       transfer for each kind, and a 2 MB walk against INV_PAGE of another
-                                       page of the same 2 MB page, each looked up again after.
+                                       after a page table change, with lookups of the changed page at the
+                                       transfer edge, one cycle later and after ``inv_done``; a walk held
+                                       outstanding at the transfer for each kind, and a 2 MB walk against
+                                       INV_PAGE of another page of the same 2 MB page, each looked up again
+                                       after.
 ``+test=parity``                       PLRU of every set of banks 4 and 5; INJECT on the tag word and the data all checks, ERR_COUNT and ERR_LAST equal
                                        word, then lookup, INV_PAGE and FILL over the bad word, INV_PAGE of     to the prediction after every step
                                        another cluster of the set, a FILL of another cluster of the same set,
@@ -308,6 +309,8 @@ top, after             28 of 30       17 of 20       99.8 %         99.2 %
 top, two new cases     29 of 30       18 of 20       99.8 %         99.2 %
 bank, earlier run      9 of 30        2 of 20        93.1 %         85.9 %
 bank, after            26 of 30       20 of 20       100 %          100 %
+top, one commit        29 of 30       18 of 20       99.8 %         99.2 %
+bank, one commit       27 of 30       20 of 20       100 %          100 %
 ====================== ============== ============== ============== ==============
 
 The row of the two new cases comes from the top's whole run of commit
@@ -318,3 +321,9 @@ from an older bench. The store refill of every FA entry was added after the
 last sign-off run. Run by hand on that run's mutated bank, it also catches
 the mutant that drops entry 1 from the lowest-match subtraction, so the
 bench now catches 27 of those 30.
+
+The two rows "one commit" come from the whole runs of ``make signoff`` in a
+clean clone of commit 888b406 (Closure runs, One commit: make signoff and
+release of 888b406), with the cases folded in. The top's survivors there
+are 27, 98 and 109 and the bank's 6, 16 and 29, each with its reason in the
+table above.

@@ -487,3 +487,74 @@ mutant caught by the parity run and the bank_done one by the invalidate
 run. The whole run of that commit
 was not made in this session, so the design is signed off at the release's
 commits and this one-commit run stands failed on its design check.
+
+One commit: make signoff and release of 888b406
+-----------------------------------------------
+
+``make signoff SIGNOFF_JOBS=6`` ran in a clean clone of commit 888b406,
+alone on the machine, with ``build/`` a link to an empty cache folder, so
+that both levels, their views and the project's checks come from one
+commit. That commit holds the flow of the release and the testbench with
+the two cases folded in (commit f425fd5). It passed in 6707 s (bank to GDS,
+its views and its run; the top to GDS; the top's run of 4265 s; the
+project's checks)::
+
+    SIGNOFF PASS stlb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  design       14 of 14 items passed, 92 s
+    PASS  bench        16 of 16 items passed, 1201 s
+    PASS  mutants      2 of 2 items passed, 4255 s
+    PASS  drc          3 of 3 items passed, 4265 s
+    figures: ... die_area_um2=1.2921e+05 cell_area_um2=13773 wire_length_um=1.5206e+06 power_mw=453.43 period_ns=0.909 setup_slack_ns=0.019232 hold_slack_ns=0.007314 ...
+    SIGNOFF PASS stlb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS bank-check
+    PASS top-check
+    PASS scan-check-bank
+    PASS scan-check-top
+    PASS xcheck
+    PASS flat-timing
+    PASS top-clock-check
+    PASS slvt-check
+    PASS util-check
+    PASS bank-unchanged
+
+Every stage's DEF of the top is the same, byte for byte, as in the release
+build of commits 51ac77a and 44586f5, and so are the bank's SS Liberty and
+the top's figures: runs/signoff.csv came out unchanged. Flat timing and the
+clock check read the release's figures (setup +17.4 ps at SS, hold +12.2 ps
+at SS and +7.4 ps at FF in both modes; insertion 511.2 ps and skew 111.3 ps
+at SS). The top's mutants check found 29 of 30 (all) and 18 of 20
+(control), with survivors 27, 98 and 109 (Verification plan, Mutants).
+
+``make views`` (64 s) and ``make views-compare`` ran on the same build; the
+models differ from the routed levels by at most 0.4 ps in the bank
+(``err_valid``) and 0.7 ps at the top (``apb_prdata[0]``), as before.
+
+The release bars, ``make release SIGNOFF_JOBS=6`` on the same build, took
+the bank in 17 minutes::
+
+    PASS  drc          3 of 3 items passed, 907 s
+    PASS  mutants      2 of 2 items passed, 1062 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS stlb_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and the top, after the bank's files were found unchanged (``bank unchanged
+since its sign-off``), in 4156 s, alone on the machine (5230 s for both)::
+
+    PASS  electrical   13 of 13 items passed, 960 s
+    PASS  slack        42 of 42 items passed, 962 s
+    PASS  lvs          7 of 7 items passed, 1252 s
+    PASS  ir           2 of 2 items passed, 1646 s
+    PASS  clocks       16 of 16 items passed, 2850 s
+    PASS  mutants      2 of 2 items passed, 4089 s
+    PASS  drc          3 of 3 items passed, 4156 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... die_area_um2=1.2921e+05 cell_area_um2=13773 wire_length_um=1.5206e+06 power_mw=453.43 period_ns=0.909 setup_slack_ns=0.019232 hold_slack_ns=0.007314 ...
+    SIGNOFF PASS stlb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every other check passed as well, and the record checks found every figure
+equal to the recorded runs' (18 of 18 in the bank, 19 of 19 at the top).
+Release 1.0 is cut from this run: one commit, built from nothing, signed off
+and released at both levels (Release notes). It replaces the cut of the
+Release run above, whose layouts and figures are the same.

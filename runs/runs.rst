@@ -48,8 +48,13 @@ top alone, placed views   groute    n/a      n/a    n/a   7,880     n/a n/a    c
 top alone, routed views   finish    +17.4    0      +9.3  n/a       0   n/a    closure
 CI, routing apart         all       n/a      n/a    n/a   n/a       n/a n/a    ci_local
 CI, routing at six jobs   all       n/a      n/a    n/a   n/a       n/a n/a    ci_local
-make signoff, 1 commit (f) signoff   +19.2    0      +7.3  n/a       0   13,773 closure
+make signoff, commit (f)  signoff   +19.2    0      +7.3  n/a       0   13,773 closure
 top function, cases in    signoff   n/a      n/a    n/a   n/a       n/a n/a    closure
+make signoff, bank (g)    signoff   +77.1    0      +6.7  n/a       0   2,453  closure
+make signoff, top (g)     signoff   +19.2    0      +7.3  n/a       0   13,773 closure
+flat, make signoff (g)    finish    +17.4    0      +7.4  n/a       n/a n/a    closure
+release bars, top (g)     signoff   +19.2    0      +7.3  n/a       0   13,773 closure
+CI of 2b5ab77, submitted  all       n/a      n/a    n/a   n/a       n/a n/a    ci_local
 ========================= ========= ======== ====== ===== ========= === ====== ================
 
 (a) On the layout before the final grid and scan order: it failed
@@ -65,3 +70,6 @@ that limit was reverted after it. (e) The release run: bank part at commit 51ac7
 top part at commit 44586f5 in the same clean clone, both SIGNOFF PASS.
 (f) Commit 7498b5c: bank SIGNOFF PASS; the top failed its design check
 alone (14 bench runs against 12), mended by commit f425fd5.
+(g) Release 1.0: one ``make signoff`` and ``make release`` in a clean clone
+of commit 888b406, both levels SIGNOFF PASS, the same layouts and figures as
+(e). The submitted CI run failed after 1179 s with its output not kept.
