@@ -150,3 +150,21 @@ so that a full disk shows as itself and not as a failure inside a stage.
 The check was seen to fail with the bar set to 100000 GB
 (``CI_MIN_FREE_GB=100000 bash .ci/run``, exit 1 after the line
 ``FAIL disk: less than 100000 GB free at build``).
+
+Eighth run, after the free-space check
+--------------------------------------
+
+``bash .ci/run`` ran from a fresh clone of commit 814fa3b with an empty HOME
+and a bare ``PATH``, alone on the machine. It found 98 GB free under
+``build/`` and ``/tmp`` and passed in 1782 s (29.7 minutes)::
+
+    free space at build: 98 GB (bar: 12 GB, for a build of about 6.5 GB and its temporary files)
+    PASS function-top 1572 s
+    PASS function-bank 964 s
+    PASS top-gds 1174 s
+    PASS routing-top 544 s
+    PASS layout-top 560 s
+    23 passed, 0 failed
+    open (listed in signoff/pending): 0
+
+Its build held 6.4 GB at the end, as the seventh run's did.

@@ -55,6 +55,7 @@ make signoff, top (g)     signoff   +19.2    0      +7.3  n/a       0   13,773 c
 flat, make signoff (g)    finish    +17.4    0      +7.4  n/a       n/a n/a    closure
 release bars, top (g)     signoff   +19.2    0      +7.3  n/a       0   13,773 closure
 CI of 2b5ab77, submitted  all       n/a      n/a    n/a   n/a       n/a n/a    ci_local
+CI, free-space check      all       n/a      n/a    n/a   n/a       n/a n/a    ci_local
 ========================= ========= ======== ====== ===== ========= === ====== ================
 
 (a) On the layout before the final grid and scan order: it failed
