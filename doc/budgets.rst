@@ -234,8 +234,9 @@ flat-timing``, run by ``make signoff`` of the release (record Closure runs,
 Release run) on the top of commit 44586f5 with the bank signed off in the
 same clone. The one-commit ``make signoff`` of 1.0 (commit 888b406, record
 Closure runs, One commit: make signoff and release of 888b406) wrote the
-same 62 report files, byte for byte, this table among them. They are counted as above. A group marked ``shift`` binds no
-path in that mode (Modes), and its figure is given for reference.
+same 62 report files, byte for byte, this table among them. They are
+counted as above. A group marked ``shift`` binds no path in that mode
+(Modes), and its figure is given for reference.
 
 Largest figures at SS, ``func``, in ps:
 

@@ -66,12 +66,12 @@ top-level testbench (see Verification) or records under runs/.
      - medium
      - M6 over W1 and E1 carried 63 to 74% of its tracks with wide bank interfaces and spread fill pins.
      - Bank interface within 200 wires (194: two-beat FILL, miss request over the result fields); walk, fill and invalidate pins over the hub.
-     - Top's first global route, record ``runs/top_first_groute.rst``. Global route of the signed-off top (record Closure runs, Release run).
+     - Top's first global route, record First global route of the top. Global route of the signed-off top (record Closure runs, Release run).
    * - R11
      - medium
      - One outline could not hold both the bank and the hub at 62%.
      - Bank outline and hub width each from their own synthesized area.
-     - First synthesis record ``runs/first_synthesis.rst``. The outline is frozen as fixed numbers in both floorplans (record Closure runs).
+     - Record First synthesis and sizing. The outline is frozen as fixed numbers in both floorplans (record Closure runs).
    * - R12
      - medium
      - With one in-order queue per port, random traffic saturates near 62%.
