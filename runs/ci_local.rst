@@ -156,7 +156,8 @@ Eighth run, after the free-space check
 
 ``bash .ci/run`` ran from a fresh clone of commit 814fa3b with an empty HOME
 and a bare ``PATH``, alone on the machine. It found 98 GB free under
-``build/`` and ``/tmp`` and passed in 1782 s (29.7 minutes)::
+``build/`` and ``/tmp`` and passed in 1782 s (29.7 minutes). The free-space line has since lost its
+reason, which stands in the script's comment::
 
     free space at build: 98 GB (bar: 12 GB, for a build of about 6.5 GB and its temporary files)
     PASS function-top 1572 s

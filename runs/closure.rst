@@ -523,7 +523,7 @@ the top's figures: runs/signoff.csv came out unchanged. Flat timing and the
 clock check read the release's figures (setup +17.4 ps at SS, hold +12.2 ps
 at SS and +7.4 ps at FF in both modes; insertion 511.2 ps and skew 111.3 ps
 at SS). The top's mutants check found 29 of 30 (all) and 18 of 20
-(control), with survivors 27, 98 and 109 (Verification plan, Mutants).
+(control), with survivors 27, 98 and 109 (Verification, Mutants).
 
 ``make views`` (64 s) and ``make views-compare`` ran on the same build; the
 models differ from the routed levels by at most 0.4 ps in the bank
