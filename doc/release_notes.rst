@@ -57,7 +57,7 @@ Open items
 - Not traced: why the grid variant with only the middle M6 pair wide took
   about 10,000 hold buffers (Floorplan); the history of ``apb_psel``'s flat
   hold (record Closure runs).
-- CI ran in 1782 s (eighth run), at the edge of its 30-minute aim; the
-  top's flow (its ECO stage's incremental routes) and sign-off's routing
-  check set it. The submitted CI run of commit 2b5ab77 failed, most likely
+- CI ran in 1661 s and 1782 s (ninth and eighth runs), near its
+  30-minute aim; the top's flow (its ECO stage's incremental routes) and
+  sign-off's routing check set it. The submitted CI run of commit 2b5ab77 failed, most likely
   on a full disk (record CI from a clean clone).

@@ -169,3 +169,19 @@ reason, which stands in the script's comment::
     open (listed in signoff/pending): 0
 
 Its build held 6.4 GB at the end, as the seventh run's did.
+
+Ninth run, final commit
+-----------------------
+
+``bash .ci/run`` ran from a fresh clone of commit 6fb8d47 (the free-space
+line with its bar alone) with an empty HOME and a bare ``PATH``, alone on
+the machine, and passed in 1661 s (27.7 minutes)::
+
+    free space at build: 100 GB (bar: 12 GB)
+    PASS function-top 1523 s
+    PASS function-bank 912 s
+    PASS top-gds 1102 s
+    PASS routing-top 483 s
+    PASS layout-top 506 s
+    23 passed, 0 failed
+    open (listed in signoff/pending): 0

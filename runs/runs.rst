@@ -56,6 +56,7 @@ flat, make signoff (g)    finish    +17.4    0      +7.4  n/a       n/a n/a    C
 release bars, top (g)     signoff   +19.2    0      +7.3  n/a       0   13,773 Closure runs
 CI of 2b5ab77, submitted  all       n/a      n/a    n/a   n/a       n/a n/a    CI from a clean clone
 CI, free-space check      all       n/a      n/a    n/a   n/a       n/a n/a    CI from a clean clone
+CI, final commit          all       n/a      n/a    n/a   n/a       n/a n/a    CI from a clean clone
 ========================= ========= ======== ====== ===== ========= === ====== ================
 
 (a) On the layout before the final grid and scan order: it failed
