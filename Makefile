@@ -5,12 +5,13 @@ THREADS ?= 8
 include tools/tools.mk
 include flow/bank.mk
 include flow/top.mk
+include flow/eco.mk
 -include model/murphi/model.mk
 include flow/checks.mk
 include flow/flat.mk
 include flow/views.mk
 
-.PHONY: all synth place function-bank function-top layout-bank layout-top routing-top ci clean
+.PHONY: all synth place function-bank function-top function-eco layout-bank layout-top routing-top ci clean
 
 all: place
 
@@ -22,6 +23,11 @@ function-bank:
 
 function-top:
 	$(SIGNOFF) run signoff/stlb.toml --only $(FUNCTION_CHECKS) -j 3 --out $(BUILD)/ci/stlb.function
+
+# the patched design and testbench of release 1.1
+ECO_FUNCTION_CHECKS ?= lock,design,bench
+function-eco: $(ECO_SRC)/stamp
+	$(SIGNOFF) run signoff/stlb_eco.toml --only $(ECO_FUNCTION_CHECKS) -j 2 --out $(BUILD)/ci/stlb-eco.function
 
 # sign-off's checks of the routed layouts: legal placement and macros, supplies, routing and slack.
 # The constraints' checks run in the early runs of both levels.
@@ -50,7 +56,7 @@ CI_JOBS ?= 6
 CI_STEPS = function-top function-bank xcheck \
 	bank-gds bank-netlist bank-views bank-check bank-early bank-equiv layout-bank scan-check-bank \
 	top-gds routing-top layout-top top-early flat-timing top-netlist top-check top-equiv top-clock-check scan-check-top \
-	slvt-check util-check
+	slvt-check util-check function-eco eco-gds eco-equiv
 ci_result = $(CI)/steps/$(1).result
 
 # shell lines that make a target and set result to PASS, OPEN or FAIL:
@@ -75,6 +81,8 @@ $(call ci_result,top-gds): $(call ci_result,bank-views)
 $(foreach step,top-netlist top-check top-early top-clock-check layout-top routing-top flat-timing slvt-check util-check,\
 	$(call ci_result,$(step))): $(call ci_result,top-gds)
 $(foreach step,top-equiv scan-check-top,$(call ci_result,$(step))): $(call ci_result,top-netlist) $(call ci_result,bank-netlist)
+$(call ci_result,eco-gds): $(call ci_result,top-gds)
+$(call ci_result,eco-equiv): $(call ci_result,eco-gds)
 
 ci:
 	@rm -rf $(CI)/steps; mkdir -p $(CI)/steps
@@ -90,11 +98,13 @@ ci:
 	echo "$$pass passed, $$fail failed"; echo "open (listed in signoff/pending): $$open"; \
 	test $$fail -eq 0
 
-# Sign-off from a clean checkout. Both levels are built to GDS with their views and the top's ECO
-# stages, then each level's whole sign-off run is recorded, the bank first, since the top's levels
-# check reads the bank's report under $(SIGNOFF_OUT). The content hashes of the bank's GDS, LEF and
-# Liberty are kept with its run, and the top's run must find the same files. The project's own
-# checks follow. One line a check; the target fails on any failure.
+# Sign-off from a clean checkout, for release 1.1. The bank is built to GDS with its views, and its
+# whole sign-off run is recorded first, since the top's levels check reads its report under
+# $(SIGNOFF_OUT). The content hashes of the bank's GDS, LEF and Liberty are kept with its run, and
+# the top's run must find the same files. The 1.0 top is built to GDS and compared with the 1.0
+# release, then the ECO of 1.1 is made on it and its whole sign-off run is recorded. The project's
+# own checks follow on the ECO's layout. One line a check; the target fails on any failure. The
+# 1.0 top's whole run stays a target of its own (signoff-top).
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS = --record -j $(SIGNOFF_JOBS)
@@ -123,21 +133,23 @@ signoff-top: bank-unchanged
 	$(SIGNOFF) run signoff/stlb.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP_TOP) \
 	  > $(SIGNOFF_OUT)/$(TOP_TOP).log 2>&1; status=$$?; grep -v '^ *note:' $(SIGNOFF_OUT)/$(TOP_TOP).log; exit $$status
 
+OWN_OUT ?= $(SIGNOFF_OUT)
 signoff-own:
-	@failed=0; for check in $(SIGNOFF_OWN_CHECKS) bank-unchanged; do \
-	  $(call check_result,$$check,$(SIGNOFF_OUT)/$$check.log); \
+	@mkdir -p $(OWN_OUT); failed=0; for check in $(SIGNOFF_OWN_CHECKS) bank-unchanged; do \
+	  $(call check_result,$$check,$(OWN_OUT)/$$check.log); \
 	  test $$result != FAIL || failed=1; \
-	  echo "$$result $$check" | tee -a $(SIGNOFF_OUT)/own.results; \
+	  echo "$$result $$check" | tee -a $(OWN_OUT)/own.results; \
 	done; exit $$failed
 
 signoff:
-	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/own.results
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/own.results $(SIGNOFF_OUT)/eco/own.results
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-bank || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory signoff-own || status=1; \
-	echo "== summary"; grep -h '^SIGNOFF\|^[A-Z]* ' $(SIGNOFF_OUT)/$(BANK_TOP).log $(SIGNOFF_OUT)/$(TOP_TOP).log \
-	  | grep -v '^PASS\|^N/A' ; cat $(SIGNOFF_OUT)/own.results; exit $$status
+	$(MAKE) --no-print-directory top-gds || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory eco-own || status=1; \
+	echo "== summary"; grep -h '^SIGNOFF\|^[A-Z]* ' $(SIGNOFF_OUT)/$(BANK_TOP).log $(SIGNOFF_OUT)/$(TOP_TOP)-eco.log \
+	  | grep -v '^PASS\|^N/A' ; cat $(SIGNOFF_OUT)/eco/own.results; exit $$status
 
 # Release bars, after make signoff and on its build: sign-off compares the figures with the
 # record, so these runs record nothing, and an open item fails them.
@@ -156,8 +168,8 @@ release-top: bank-unchanged
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory release-bank || status=1; \
-	$(MAKE) --no-print-directory release-top || status=1; \
-	echo "== release"; grep -h '^SIGNOFF' $(RELEASE_OUT)/$(BANK_TOP).log $(RELEASE_OUT)/$(TOP_TOP).log; exit $$status
+	$(MAKE) --no-print-directory release-eco || status=1; \
+	echo "== release"; grep -h '^SIGNOFF' $(RELEASE_OUT)/$(BANK_TOP).log $(RELEASE_OUT)/$(TOP_TOP)-eco.log; exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

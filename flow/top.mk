@@ -151,9 +151,10 @@ $(TOP_BANK_RANGES): $(BANK)/finish/$(BANK_TOP).odb flow/check_clock_tree.tcl $(B
 	$(call keep_if_same,$@)
 	touch $@
 
-top-clock-check: $(TOP)/$(TOP_CLOCK_STAGE)/$(TOP_TOP).odb $(TOP_BANK_RANGES) flow/check_clock_tree.tcl
+TOP_CLOCK_DB ?= $(TOP)/$(TOP_CLOCK_STAGE)/$(TOP_TOP).odb
+top-clock-check: $(TOP_CLOCK_DB) $(TOP_BANK_RANGES) flow/check_clock_tree.tcl
 	THREADS=$(THREADS) MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_BANK_VIEWS)/$(BANK_TOP)_%CORNER%.lib" \
-	  SDC=$(TOP_SDC) CHECK_LEVEL=top CHECK_DB=$(TOP)/$(TOP_CLOCK_STAGE)/$(TOP_TOP).odb CHECK_BLOCK=$(BANK_TOP) \
+	  SDC=$(TOP_SDC) CHECK_LEVEL=top CHECK_DB=$(TOP_CLOCK_DB) CHECK_BLOCK=$(BANK_TOP) \
 	  CHECK_FIGURES=$(TOP_BANK_RANGES) CHECK_REPORT=$(TOP_CLOCK_CHECK)/clock_tree.rpt \
 	  CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 	  $(PNR) -exit flow/check_clock_tree.tcl > $(TOP_CLOCK_CHECK)/top.log 2>&1; \

@@ -4,6 +4,9 @@ VIEW_WORK = $(VIEWS)/work
 VIEW_MODES = func shift
 VIEW_CORNERS = $(BANK_VIEW_CORNERS)
 
+# release 1.1: the top's views come from the ECO's finished database, the bank's are those of 1.0
+VIEW_TOP ?= $(ECO)/finish
+
 BANK_VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BANK_TOP)_$(corner).lib)
 BANK_VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BANK_TOP)_$(corner).spef)
 BANK_VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(BANK_TOP).$(mode).sdc)
@@ -45,15 +48,15 @@ $(VIEWS)/$(BANK_TOP).v: $(BANK)/finish/$(BANK_TOP).v
 	cp $< $@
 
 # top: the assembled layout and the netlist with the bank as a cell
-$(VIEWS)/$(TOP_TOP).gds: $(TOP)/finish/$(TOP_TOP).gds
+$(VIEWS)/$(TOP_TOP).gds: $(VIEW_TOP)/$(TOP_TOP).gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/$(TOP_TOP).v: $(TOP)/finish/$(TOP_TOP).v
+$(VIEWS)/$(TOP_TOP).v: $(VIEW_TOP)/$(TOP_TOP).v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/$(TOP_TOP).lef: $(TOP)/finish/$(TOP_TOP).odb $(TOP_BANK_LEF) flow/views/abstract.tcl flow/top/corners.tcl
+$(VIEWS)/$(TOP_TOP).lef: $(VIEW_TOP)/$(TOP_TOP).odb $(TOP_BANK_LEF) flow/views/abstract.tcl flow/top/corners.tcl
 	mkdir -p $(VIEW_WORK)
 	THREADS=$(THREADS) MACRO_LEFS=$(TOP_BANK_LEF) VIEW_DB=$< VIEW_LEF=$@.new \
 	  $(PNR) -exit flow/views/abstract.tcl > $(VIEW_WORK)/$(TOP_TOP).lef.log 2>&1 \
@@ -69,10 +72,10 @@ $(TOP_VIEW_SDC): $(TOP_SDC)
 	mkdir -p $(@D)
 	grep -v '^ *set_driving_cell\|^ *set_case_analysis .*scan_en' $< > $@
 
-$(TOP_VIEW_LIBS): $(VIEWS)/$(TOP_TOP)_%.lib: $(TOP)/finish/$(TOP_TOP).odb $(TOP_VIEW_SDC) \
+$(TOP_VIEW_LIBS): $(VIEWS)/$(TOP_TOP)_%.lib: $(VIEW_TOP)/$(TOP_TOP).odb $(TOP_VIEW_SDC) \
 	  $(TOP_BANK_VIEWS)/$(BANK_TOP)_%.lib $(TOP_BANK_LEF) flow/bank/views.tcl flow/bank/corners.tcl
 	THREADS=$(THREADS) DESIGN=$(TOP_TOP) MACRO_LEFS=$(TOP_BANK_LEF) MACRO_LIBS=$(TOP_BANK_VIEWS)/$(BANK_TOP)_$*.lib \
-	  STAGE_IN=$(TOP)/finish/$(TOP_TOP) VIEW_STAGE=finish VIEW_SDC=$(TOP_VIEW_SDC) VIEW_CORNER=$* VIEW_LIB=$@.new \
+	  STAGE_IN=$(VIEW_TOP)/$(TOP_TOP) VIEW_STAGE=finish VIEW_SDC=$(TOP_VIEW_SDC) VIEW_CORNER=$* VIEW_LIB=$@.new \
 	  $(PNR) -exit flow/bank/views.tcl > $(VIEW_WORK)/$(TOP_TOP)_$*.lib.log 2>&1 \
 	  || (tail -n 20 $(VIEW_WORK)/$(TOP_TOP)_$*.lib.log; exit 1)
 	mv -f $@.new $@
@@ -89,7 +92,7 @@ $(VIEW_WORK)/$(BANK_TOP).extract: $(BANK)/finish/$(BANK_TOP).odb flow/flat/extra
 	  || (tail -n 20 $(@D)/$(BANK_TOP).spef.log; exit 1)
 	touch $@
 
-$(VIEW_WORK)/$(TOP_TOP).extract: $(TOP)/finish/$(TOP_TOP).odb $(TOP_BANK_LEF) flow/flat/extract.tcl
+$(VIEW_WORK)/$(TOP_TOP).extract: $(VIEW_TOP)/$(TOP_TOP).odb $(TOP_BANK_LEF) flow/flat/extract.tcl
 	mkdir -p $(@D)
 	THREADS=$(THREADS) MACRO_LEFS=$(TOP_BANK_LEF) LEVEL_DB=$< NETLIST_OUT=$(@D)/$(TOP_TOP).v \
 	  SPEF_OUT=$(@D)/$(TOP_TOP).spef $(PNR) -exit flow/flat/extract.tcl > $(@D)/$(TOP_TOP).spef.log 2>&1 \
@@ -113,7 +116,7 @@ $(TOP_VIEW_SPEFS): $(VIEWS)/$(TOP_TOP)_%.spef: $(VIEW_WORK)/$(TOP_TOP).spef $(VI
 VIEW_SDC_BANK_ENV = THREADS=$(THREADS) CORNERS_TCL=flow/bank/corners.tcl MACRO_LEFS="$(BANK_MACRO_LEFS)" \
 	MACRO_LIBS="$(BANK_MACRO_LIBS)" VIEW_DB=$(BANK)/finish/$(BANK_TOP).odb
 VIEW_SDC_TOP_ENV = THREADS=$(THREADS) CORNERS_TCL=flow/top/corners.tcl MACRO_LEFS=$(TOP_BANK_LEF) \
-	BANK_VIEWS=$(TOP_BANK_VIEWS) VIEW_DB=$(TOP)/finish/$(TOP_TOP).odb
+	BANK_VIEWS=$(TOP_BANK_VIEWS) VIEW_DB=$(VIEW_TOP)/$(TOP_TOP).odb
 
 define view_sdc
 	mkdir -p $(VIEW_WORK)
@@ -129,7 +132,7 @@ $(BANK_VIEW_SDCS): $(VIEWS)/$(BANK_TOP).%.sdc: constraints/$(BANK_TOP).%.sdc $(B
 	  flow/views/sdc.tcl flow/bank/corners.tcl
 	$(call view_sdc,$(VIEW_SDC_BANK_ENV),$<)
 
-$(TOP_VIEW_SDCS): $(VIEWS)/$(TOP_TOP).%.sdc: constraints/$(TOP_TOP).%.sdc $(TOP)/finish/$(TOP_TOP).odb \
+$(TOP_VIEW_SDCS): $(VIEWS)/$(TOP_TOP).%.sdc: constraints/$(TOP_TOP).%.sdc $(VIEW_TOP)/$(TOP_TOP).odb \
 	  $(TOP_BANK_LEF) $(foreach corner,$(VIEW_CORNERS),$(TOP_BANK_VIEWS)/$(BANK_TOP)_$(corner).lib) \
 	  flow/views/sdc.tcl flow/top/corners.tcl
 	$(call view_sdc,$(VIEW_SDC_TOP_ENV),$<)
