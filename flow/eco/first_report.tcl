@@ -162,15 +162,28 @@ foreach inst $eco_cells {
   puts [format "eco: %s at %.3f %.3f" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-# only the touched nets are routed again
+# Only the touched nets are routed again. The router's repair also moved the wires of six
+# neighbours of the new gates when they were free, so every other net is held as special while
+# the router runs and set back after it.
 set touched [lsort -unique $touched]
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [lsearch -exact $touched $net] >= 0} continue
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  $net setSpecial
+  lappend held $net
+}
 global_route -start_incremental
 foreach net $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-puts "eco: [llength $touched] nets routed again: [lsort [lmap net $touched { $net getName }]]"
+foreach net $held {
+  $net clearSpecial
+}
+drt::check_drc -output_file $reports/eco_check_drc.rpt
+puts "eco: [llength $touched] nets routed again, [llength $held] held: [lsort [lmap net $touched { $net getName }]]"
 
 # the new paths on extracted wires, at both corners
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
@@ -182,6 +195,7 @@ foreach corner {SS FF} {
     puts $text
     if {![regexp {(-?[0-9.]+)\s+slack} $text -> slack]} { error "eco: no $check path through the new gates at $corner" }
     puts [format "eco: %s %s worst slack through the new gates %.1f ps" $corner $check $slack]
+    if {$slack < 0} { error "eco: the new gates need repair, $check slack $slack ps at $corner" }
   }
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
