@@ -205,14 +205,28 @@ Offset  Name      Access Fields
 0x004   CTRL      RW     0 enable (reset 1), 1 parity check enable (reset 1)
 0x008   INJECT    RW     0 arm: the next installing FILL writes one word with inverted parity; reads 1 until it has; 1 word: 0 tag, 1 data
 0x00C   ERR_COUNT RO     15:0 parity and multiple-hit errors reported, saturating
-0x010   ERR_LAST  RO     31 valid, 6:4 bank, 3:2 way, 1:0 code (1 tag, 2 data, 3 multiple hit)
-0x014   ERR_CLEAR WO     0: writing 1 clears ERR_COUNT and ERR_LAST
+0x010   ERR_FIRST RO     31 valid, 6:4 bank, 3:2 way, 1:0 code (1 tag, 2 data, 3 multiple hit)
+0x014   ERR_CLEAR WO     0: writing 1 clears ERR_COUNT and ERR_FIRST
 ======= ========= ====== ==========================================================
 
 With enable at 0, every lookup misses and fills install nothing, but each
 request is still answered. Enable changes take effect a few ``clk`` cycles
-after the APB write. ERR_COUNT and ERR_LAST are copied from ``clk`` to
+after the APB write. ERR_COUNT and ERR_FIRST are copied from ``clk`` to
 ``apb_pclk`` continuously, and show a report within 10 ``apb_pclk`` cycles.
+
+From version 1.1, ERR_FIRST holds the first report after ``rst_n`` or after
+a clear, until the next clear. Version 1.0 held the latest report at the
+same offset, under the name ERR_LAST. ERR_COUNT counts every report, and
+saturates. When several banks report in the cycle that is captured, the
+lowest bank is kept. While valid is 0 the other fields keep the values of
+the report held before the clear.
+
+A clear takes effect in ``clk`` in one cycle, when the ERR_CLEAR request
+leaves its two-flop synchronizer, two or three ``clk`` edges after the APB
+write completes. A report that reaches the log in that cycle is discarded:
+it is neither counted nor captured, as in version 1.0. A report in an earlier
+cycle is counted and captured, and is then cleared. A report in a later cycle
+is counted and, as the first one after the clear, captured.
 
 Resets
 ------
@@ -227,7 +241,7 @@ moment of assertion.
 Reset           Minimum length Effect
 =============== ============== =============================================================================================================================================================================================================================================================================================
 ``rst_n``       8 ``clk``      Clears every request, walk, fill and invalidation in flight. After release each bank writes every entry invalid (about 260 cycles). Ready outputs rise after that. The walker must be reset by the same ``rst_n``. Control register values are kept, and the error log in ``clk`` is cleared.
-``apb_presetn`` 4 ``apb_pclk`` Returns the control registers to their reset values, which reach ``clk`` within 4 ``clk`` cycles after release. Traffic on ``clk`` continues. ERR_COUNT and ERR_LAST are copied again after release.
+``apb_presetn`` 4 ``apb_pclk`` Returns the control registers to their reset values, which reach ``clk`` within 4 ``clk`` cycles after release. Traffic on ``clk`` continues. ERR_COUNT and ERR_FIRST are copied again after release.
 both            the longer     As both.
 =============== ============== =============================================================================================================================================================================================================================================================================================
 

@@ -386,8 +386,9 @@ Control and parity log
 
 The APB3 slave holds CTRL and INJECT in ``apb_pclk``. The CTRL bits cross to
 ``clk`` through ``stlb_sync``. INJECT's arm crosses as a toggle and returns a
-toggle when a FILL has used it. Bank reports are counted in ``clk`` and
-copied to ``apb_pclk`` by a toggle handshake that repeats continuously, so a
+toggle when a FILL has used it. Bank reports are counted in ``clk``, the
+first one after a reset or clear is held (Interface, Control registers), and
+both are copied to ``apb_pclk`` by a toggle handshake that repeats continuously, so a
 reset of either side alone loses nothing after release.
 
 Hub decisions
@@ -431,7 +432,8 @@ same way, because a pair of toggles loses its phase when one side alone is
 reset. A write to INJECT while an injection is pending is ignored, and so is a
 write to ERR_CLEAR while a clear is in progress. An arm that a FILL used just
 before ``rst_n`` and whose acknowledge had not yet reached ``apb_pclk`` arms
-once more after the reset. ERR_LAST keeps the lowest bank when several banks
-report in one cycle. ``apb_pslverr`` is high for every address other than the
+once more after the reset. ERR_FIRST keeps the lowest bank when several banks
+report in the cycle that it captures, and from version 1.1 it captures only
+while its valid bit is clear. ``apb_pslverr`` is high for every address other than the
 six register addresses. Read data is registered in each cycle of a transfer
 until ``apb_pready`` is high, so a setup phase held in reset reads correctly.

@@ -327,3 +327,56 @@ clean clone of commit 888b406 (Closure runs, One commit: make signoff and
 release of 888b406), with the cases folded in. The top's survivors there
 are 27, 98 and 109 and the bank's 6, 16 and 29, each with its reason in the
 table above.
+
+Release 1.1
+-----------
+
+The testbench and the reference model of release 1.1 are the patch
+``eco/tb.patch``, which make applies to copies under the build folder; the
+1.0 files stay as they are. The model's error log keeps the first report
+after a reset or clear and counts every report, and reports of one cycle
+are given to it lowest bank first. Every earlier error-log check of the
+``parity`` and ``resets`` runs therefore checks the new rule too. Three cases
+are added to the ``parity`` run, so the bench keeps its twelve runs:
+
+============================= ==========================================================================
+Case                          Checks
+============================= ==========================================================================
+first report kept             After ERR_CLEAR, an INV_PAGE over a bad tag word in a high bank, then one
+                              over a bad data word in a low bank: ERR_COUNT 1 and then 2, ERR_FIRST
+                              stays on the high bank and the tag code.
+reports of one cycle          Lookups transferred at one edge to at least two banks, each over a bad
+                              tag word, a bad data word or a multiple hit, the lowest bank on the
+                              highest port: the count of all reports, the lowest bank and its code kept.
+reports around a clear        Fourteen steps, each with a report held before the clear, then two
+                              multiple hits on consecutive edges (a high bank, then a low one) at
+                              offsets of -11 to +2 edges from the end of the ERR_CLEAR write. Earlier
+                              steps read count 0 and not valid, exactly one step reads count 1 with the
+                              low bank (the first report lost in the clear's cycle, the second kept),
+                              and every later step count 2 with the high bank.
+============================= ==========================================================================
+
+The patched bench was run through sign-off's bench check on the patched RTL
+(all twelve runs pass, 24.9 s in all) and on the 1.0 RTL, where it fails. The
+first failing line of the parity run there was::
+
+  BENCH FAIL: lookup over a bad data word: ERR_FIRST bank 4, expected 3 (cycle 40235, time 36573871)
+
+With the error limit raised, each new case failed on its own on the 1.0 RTL
+(``second report after ERR_CLEAR: ERR_FIRST bank 2, expected 5``,
+``reports of one cycle from bank 3 up: ERR_FIRST bank 7, expected 3``,
+``ERR_CLEAR with lookups at edges -5 and -4 from the write: ERR_FIRST bank 2,
+expected 5``). Four hand-made mutants of the error log (the clear held until
+its handshake ends, the highest bank kept, a report in the clear's cycle
+counted, the valid condition dropped) were each caught by the parity run.
+The sign-off mutant draw of the patched design caught 29 of 30 and 18 of 20.
+Its survivors are 27, 98 and 109, those of 1.0, with the reasons above. The
+draw holds one mutant of the error log, which is caught.
+
+Not tested at the ports: a report just before the clear's cycle (counted,
+then cleared) and one in that cycle (lost) read the same afterwards, so the
+bench finds the clear's cycle as the one step of the sweep that loses the
+first report and keeps the second. That step fell at offset -6. The way
+field of ERR_FIRST, saturation and a second ERR_CLEAR during a clear are
+checked as in 1.0. The new cases run in the ``parity`` run alone, with the
+banks drawn from its seed.
