@@ -112,3 +112,9 @@ release-eco: bank-unchanged
 	@mkdir -p $(RELEASE_OUT)
 	$(SIGNOFF) run signoff/stlb_eco.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/$(ECO_TOP)-eco \
 	  > $(RELEASE_OUT)/$(ECO_TOP)-eco.log 2>&1; status=$$?; grep -v '^ *note:' $(RELEASE_OUT)/$(ECO_TOP)-eco.log; exit $$status
+
+# the picture of the finished 1.1 top in the documents, at 0.6 um a pixel
+.PHONY: eco-picture
+eco-picture: $(ECO)/finish/$(ECO_TOP).def flow/top/picture.tcl
+	PICTURE_DEF=$< PICTURE=$(abspath doc/images/stlb_routed.png) BANK_LEF=$(TOP_BANK_LEF) QT_QPA_PLATFORM=offscreen \
+	  PICTURE_RESOLUTION=0.6 $(OPENROAD) -no_splash -no_init -exit flow/top/picture.tcl > $(ECO)/finish/picture.log 2>&1
