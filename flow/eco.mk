@@ -70,17 +70,18 @@ eco-netlist: $(ECO)/finish/$(ECO_TOP).v
 eco-equiv: $(ECO)/finish/$(ECO_TOP).v $(ECO)/synth/$(ECO_TOP).v
 	$(call equiv_scan,eco,ECO_,$(ECO)/finish/$(ECO_TOP).v)
 
-# Content hashes of the 1.0 release run: the bank's signed files and the top's DEF at the ECO's
+# Content digests of the 1.0 release run: the bank's signed files and the top's DEF at the ECO's
 # start and at the end of its flow. runs/release_1_0.sha256 was written by 'make release-1.0-hashes'
-# on the build of that run, and 'make same-as-1.0' compares a rebuild with it.
+# on the build of that run, and 'make same-as-1.0' compares a rebuild with it. The GDS digest
+# leaves out the dates that the GDS writer puts in the file.
 RELEASE_1_0_HASHES = runs/release_1_0.sha256
 RELEASE_1_0_FILES = $(BANK_SIGNED_FILES) $(TOP)/long_nets/$(TOP_TOP).def $(TOP)/finish/$(TOP_TOP).def
 .PHONY: release-1.0-hashes same-as-1.0
 release-1.0-hashes:
-	sha256sum $(RELEASE_1_0_FILES) > $(RELEASE_1_0_HASHES)
+	$(PYTHON) flow/same_content.py write $(RELEASE_1_0_FILES) > $(RELEASE_1_0_HASHES)
 
 same-as-1.0:
-	@sha256sum --quiet -c $(RELEASE_1_0_HASHES) && echo "bank and 1.0 top rebuilt with the 1.0 release's content"
+	$(PYTHON) flow/same_content.py check $(RELEASE_1_0_HASHES)
 
 # The project's checks of the top read the ECO's layout and the patched RTL through these, each in
 # a folder of its own. The scan chains are the 1.0 top's, since the ECO adds no register. The
@@ -103,7 +104,7 @@ eco-own: $(ECO_SRC)/stamp
 
 # the ECO's whole sign-off run, recorded, after the bank's run whose report its levels check reads
 signoff-eco: bank-unchanged
-	$(MAKE) --no-print-directory eco-gds eco-netlist
+	$(MAKE) --no-print-directory eco-src eco-synth eco-gds eco-netlist
 	@mkdir -p $(SIGNOFF_OUT)
 	$(SIGNOFF) run signoff/stlb_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(ECO_TOP)-eco \
 	  > $(SIGNOFF_OUT)/$(ECO_TOP)-eco.log 2>&1; status=$$?; grep -v '^ *note:' $(SIGNOFF_OUT)/$(ECO_TOP)-eco.log; exit $$status
