@@ -12,8 +12,8 @@ that file rather than writing another.
 Views
 -----
 
-The finished databases are ``build/bank/finish/stlb_bank.odb`` and
-``build/top/finish/stlb.odb``. The make target in the table is the one whose
+The finished databases are ``build/bank/finish/stlb_bank.odb`` and, from
+release 1.1, the ECO's ``build/eco/finish/stlb.odb`` (below). The make target in the table is the one whose
 rule writes the file, and ``make views`` reaches each of them.
 
 ======================================== ============= ======================================== ===========================
@@ -25,12 +25,12 @@ File                                     Target        Written by               
 ``stlb_bank.v``                          bank-netlist  ``flow/bank/netlist.tcl``                bank, finish stage
 ``stlb_bank_SS.spef`` (also TT, FF)      views         ``flow/flat/extract.tcl``                bank, finish stage
 ``stlb_bank.func.sdc``, ``.shift.sdc``   views         ``flow/views/sdc.tcl``                   bank, finish stage
-``stlb.lef``                             views         ``flow/views/abstract.tcl``              top, finish stage
-``stlb.gds``                             top-gds       KLayout, with ``stlb_bank.gds`` merged   top, finish stage
-``stlb_SS.lib`` (also TT, FF)            views         ``flow/bank/views.tcl``                  top, finish stage
-``stlb.v``                               top-netlist   ``flow/top/netlist.tcl``                 top, finish stage
-``stlb_SS.spef`` (also TT, FF)           views         ``flow/flat/extract.tcl``                top, finish stage
-``stlb.func.sdc``, ``.shift.sdc``        views         ``flow/views/sdc.tcl``                   top, finish stage
+``stlb.lef``                             views         ``flow/views/abstract.tcl``              ECO, finish stage
+``stlb.gds``                             eco-gds       KLayout, with ``stlb_bank.gds`` merged   ECO, finish stage
+``stlb_SS.lib`` (also TT, FF)            views         ``flow/bank/views.tcl``                  ECO, finish stage
+``stlb.v``                               eco-netlist   ``flow/top/netlist.tcl``                 ECO, finish stage
+``stlb_SS.spef`` (also TT, FF)           views         ``flow/flat/extract.tcl``                ECO, finish stage
+``stlb.func.sdc``, ``.shift.sdc``        views         ``flow/views/sdc.tcl``                   ECO, finish stage
 ======================================== ============= ======================================== ===========================
 
 The bank's abstract and Liberty are the files that the top was built and
@@ -170,6 +170,32 @@ late clock to output at SS) and 0.7 ps at the top (``apb_prdata[0]``, late
 clock to output at TT). A first run that read the models without derates put
 the clock-to-output figures 16 to 35 ps away from the layouts, which set the
 5 ps bound.
+
+Release 1.1
+-----------
+
+Release 1.1 hands over the top's views from the ECO's finished database,
+``build/eco/finish/stlb.odb``, which ``make views`` reads in place of the
+top's own finish stage. The bank's views are those of 1.0, since the bank was
+not changed. Compared with the views of 1.0 (``make views`` on the build of
+the one-commit run of 1.0), content hashes give:
+
+=============================================== ======================================================
+Views                                           Against 1.0
+=============================================== ======================================================
+``stlb.gds``, ``stlb.v``                        changed: four gates and eight nets of the ECO
+``stlb_SS.spef`` (also TT, FF)                  changed: the eight nets' parasitics
+``stlb_SS.lib`` (also TT, FF)                   changed: the cell area (+0.35 um2) and table values
+``stlb.lef``, ``stlb.func.sdc``, ``.shift.sdc`` the same
+every ``stlb_bank`` view                        the same
+=============================================== ======================================================
+
+The GDS is compared by its content without the dates that the GDS writer
+puts in it. The 1.1 views are ``make views`` on the build of the
+``make signoff`` of release 1.1 (record Release 1.1: the error log's ECO),
+and ``make views-compare`` on them passed: the largest difference, model
+less layout, is 0.4 ps in the bank (``err_valid``, late clock to output at
+SS) and 0.7 ps at the top (``fill_ready``, late clock to output at TT).
 
 Not checked
 -----------

@@ -86,7 +86,34 @@ The whole run feeds each bank's current at one point on each of its M5
 supply pins, at the bank's middle row, where the worst drop lies. A hand
 analysis with each bank's current spread along its M5 supply pins read
 0.75% and 0.76% (Floorplan, clocking and power, Bank current at the middle
-row).
+row). The ECO of release 1.1 left both figures as they were (record
+Release 1.1: the error log's ECO).
+
+Power
+-----
+
+The block draws 453.4 mW at the TT corner in mode ``func``, with ``clk`` at
+0.909 ns and ``apb_pclk`` at 5.0 ns. This is sign-off's power check of
+release 1.1 (``make signoff`` of commit 92db4f6) on the activity of the
+testbench's ``workload`` run, in which every port offers one lookup each
+cycle, spread over the eight banks, all hits (Verification, Runs). The
+activity comes from a simulation without cell delays, so glitch power is
+not included.
+
+======================= ==========
+Part                    Power
+======================= ==========
+eight banks             414.0 mW (51.75 mW each, from the bank's own run)
+top, internal           20.1 mW
+top, switching          19.1 mW
+top, leakage            0.24 mW
+block                   453.4 mW
+======================= ==========
+
+The top's clock network takes 6.2 mW of its share. The SRAM model has no
+power data beyond its Liberty view, so the banks' figure, and the drop that
+rests on it, are estimates. The IR drop figures above were computed with
+this power.
 
 Clocks
 ------
@@ -183,6 +210,14 @@ The APB3 slave on ``apb_pclk`` holds the enables and the parity-error log
 driven at the rising edge of ``apb_pclk``, with 2.0 ns for the master's side
 of each path. ``apb_pready`` is low while ``apb_presetn`` or its synchronized
 copy is low.
+
+Release 1.1 changes what software reads at 0x010. The register, now named
+ERR_FIRST, keeps the first parity or multiple-hit report after ``rst_n`` or
+after a write of ERR_CLEAR, where 1.0 kept the latest. The report that
+locates a corrupted SRAM word is therefore no longer overwritten by the
+reports of later lookups of the same word. ERR_COUNT still counts every
+report. Software that reads the log, clears it and reads it again sees the
+same fields as in 1.0, and the offsets, fields and ports are unchanged.
 
 Scan
 ----

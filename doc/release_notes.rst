@@ -1,6 +1,49 @@
 Release notes
 =============
 
+Version 1.1
+-----------
+
+Version 1.1 changes the error log's register at 0x010. Named ERR_FIRST, it
+now keeps the first parity or multiple-hit report after a reset or a clear,
+until the next clear, where 1.0 kept the latest report (Interface, Control
+registers). ERR_COUNT, the offsets, the fields and every port are as in 1.0,
+and so are the bank partition, its netlist, its views and its sign-off.
+
+The change is an ECO on the 1.0 top's routed database. The design has no
+spare cells, so it is an all-layer ECO that keeps the placement: four new
+gates (an inverter, two OR gates and an AND gate) in free sites beside the
+error log, seven register inputs moved to them, and only the eight touched
+nets routed again, with no start cell moved or removed (record Release 1.1:
+the error log's ECO). The RTL and testbench changes are the patches in
+``eco/``, which make applies to copies, and the 1.0 sources and scripts are
+unchanged, so ``make`` rebuilds the 1.0 databases with the 1.0 release's
+content.
+
+Version 1.1 comes from one ``make signoff`` in a clean clone of commit
+92db4f6:
+
+- ``stlb_bank``: SIGNOFF PASS, 28 checks, recorded, the same figures as 1.0.
+- the bank's files and the 1.0 top's DEFs: the content of the 1.0 release
+  (``make same-as-1.0``, seven files).
+- ``stlb-eco`` (the ECO's configuration, a variant of ``stlb`` under its
+  locked limits): SIGNOFF PASS, 30 checks, recorded, ``levels`` reading the
+  bank's passing report. ``frozen`` kept ports, pins, pin order, outline,
+  placement and clock tree, and the goals set from the planned change
+  held: 4 cells added, none moved, removed or resized, 8 nets routed again.
+  Setup +19.2 ps at SS and hold +7.3 ps at FF, as in 1.0; the mutant draw
+  of the patched design caught 29 of 30 and 18 of 20.
+- project checks on the ECO's top: the scan shift of both levels, the
+  four-state run of the patched RTL, flat timing in ``func`` and ``shift``
+  with the 1.0 bank (setup +17.4 ps at SS, hold +7.4 ps at FF), the clock
+  check (511.2 ps, 111.3 ps at SS), SLVT share, utilization and channels,
+  both floorplan checks and the bank's hashes: all passed.
+- the ECO's final netlist is proved equal to the patched RTL by the
+  equivalence checker (``make eco-equiv``, also in CI).
+
+Sign-off's release bars (``make release``) have not been run on 1.1, so
+version 1.1 is signed off but not yet released.
+
 Version 1.0
 -----------
 
@@ -36,8 +79,22 @@ run is one commit.
 
 Version 1.0 is signed off and released at both levels.
 
+
 Open items
 ----------
+
+- Release 1.1 has not been through sign-off's release bars.
+- The floorplan checks of the top were written for its floorplan and placed
+  layouts. Run on the routed and filled layout of 1.0 or 1.1, they count
+  filler cells as utilization (99.8%), stop chain 0 at a clock inverter that
+  repair put on it, and find three cells of port stage 4 moved below the top
+  of its channel after placement. The ECO's own checks therefore run them on
+  the 1.0 floorplan and placement, which the ECO keeps; the three moved cells
+  were not traced.
+- The ECO's three nets were found by comparing each register's next-state
+  function on random vectors, a one-off probe that the project does not
+  keep; the equivalence checker and sign-off's equiv and rtl checks prove the
+  result.
 
 - The SRAM model has a typical view only, so every figure that rests on its
   timing is an estimate (Hand-off views).
@@ -57,7 +114,8 @@ Open items
 - Not traced: why the grid variant with only the middle M6 pair wide took
   about 10,000 hold buffers (Floorplan); the history of ``apb_psel``'s flat
   hold (record Closure runs).
-- CI ran in 1661 s and 1782 s (ninth and eighth runs), near its
-  30-minute aim; the top's flow (its ECO stage's incremental routes) and
-  sign-off's routing check set it. The submitted CI run of commit 2b5ab77 failed, most likely
-  on a full disk (record CI from a clean clone).
+- CI ran in 1872 s with the ECO's steps (tenth run, beside the bank's
+  sign-off run), after 1661 s and 1782 s for 1.0, a little over its
+  30-minute aim; the top's flow and sign-off's routing check set it. The
+  submitted CI run of commit 2b5ab77 failed, most likely on a full disk
+  (record CI from a clean clone).

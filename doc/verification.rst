@@ -311,6 +311,7 @@ bank, earlier run      9 of 30        2 of 20        93.1 %         85.9 %
 bank, after            26 of 30       20 of 20       100 %          100 %
 top, one commit        29 of 30       18 of 20       99.8 %         99.2 %
 bank, one commit       27 of 30       20 of 20       100 %          100 %
+top, release 1.1       29 of 30       18 of 20       99.8 %         99.2 %
 ====================== ============== ============== ============== ==============
 
 The row of the two new cases comes from the top's whole run of commit
@@ -369,7 +370,9 @@ With the error limit raised, each new case failed on its own on the 1.0 RTL
 expected 5``). Four hand-made mutants of the error log (the clear held until
 its handshake ends, the highest bank kept, a report in the clear's cycle
 counted, the valid condition dropped) were each caught by the parity run.
-The sign-off mutant draw of the patched design caught 29 of 30 and 18 of 20.
+The sign-off mutant draw of the patched design caught 29 of 30 and 18 of 20,
+both in a run of its own and in the ECO's whole run of ``make signoff``
+(record Release 1.1: the error log's ECO, row "top, release 1.1" above).
 Its survivors are 27, 98 and 109, those of 1.0, with the reasons above. The
 draw holds one mutant of the error log, which is caught.
 

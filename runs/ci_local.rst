@@ -185,3 +185,33 @@ the machine, and passed in 1661 s (27.7 minutes)::
     PASS layout-top 506 s
     23 passed, 0 failed
     open (listed in signoff/pending): 0
+
+Tenth run, release 1.1
+----------------------
+
+``bash .ci/run`` ran from a fresh clone of commit 55f7596 with an empty HOME
+and a bare ``PATH``. It has three more steps: ``function-eco`` (sign-off's
+lock, design and bench checks on the patched design and bench),
+``eco-gds`` (the ECO on the top that CI has just built, its finish stage
+and GDS) and ``eco-equiv`` (the ECO's final netlist against the patched
+RTL). The clean-clone ``make signoff`` of release 1.1 shared the machine
+with it for its first 35 minutes (the bank's whole sign-off run at six
+jobs). It passed in 1872 s (31.2 minutes)::
+
+    free space at build: 92 GB (bar: 12 GB)
+    PASS function-top 1703 s
+    PASS function-bank 997 s
+    PASS top-gds 1222 s
+    PASS routing-top 544 s
+    PASS layout-top 576 s
+    PASS function-eco 270 s
+    PASS eco-gds 64 s
+    PASS eco-equiv 66 s
+    26 passed, 0 failed
+    open (listed in signoff/pending): 0
+
+The ECO's steps wait for the top's GDS and run beside its layout checks, so
+they add little to the run. Its build held 7.8 GB at the end, against 6.4 GB
+before the ECO. The commits after 55f7596 change the sign-off targets
+(``signoff-eco``, ``same-as-1.0``) and the documents, which CI does not
+run, and CI was not run again on the last commit.

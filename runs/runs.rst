@@ -57,6 +57,12 @@ release bars, top (g)     signoff   +19.2    0      +7.3  n/a       0   13,773 C
 CI of 2b5ab77, submitted  all       n/a      n/a    n/a   n/a       n/a n/a    CI from a clean clone
 CI, free-space check      all       n/a      n/a    n/a   n/a       n/a n/a    CI from a clean clone
 CI, final commit          all       n/a      n/a    n/a   n/a       n/a n/a    CI from a clean clone
+ECO, router free (i)      eco       +17.4    0      +9.3  n/a       0   n/a    Release 1.1: the error log's ECO
+make signoff 1.1, failed  signoff   n/a      n/a    n/a   n/a       n/a n/a    Release 1.1: the error log's ECO
+make signoff 1.1, bank    signoff   +77.1    0      +6.7  n/a       0   2,453  Release 1.1: the error log's ECO
+make signoff 1.1, ECO     signoff   +19.2    0      +7.3  n/a       0   13,773 Release 1.1: the error log's ECO
+flat, make signoff 1.1    finish    +17.4    0      +7.4  n/a       n/a n/a    Release 1.1: the error log's ECO
+CI, release 1.1           all       n/a      n/a    n/a   n/a       n/a n/a    CI from a clean clone
 ========================= ========= ======== ====== ===== ========= === ====== ================
 
 (a) On the layout before the final grid and scan order: it failed
@@ -75,3 +81,8 @@ alone (14 bench runs against 12), mended by commit f425fd5.
 (g) Release 1.0: one ``make signoff`` and ``make release`` in a clean clone
 of commit 888b406, both levels SIGNOFF PASS, the same layouts and figures as
 (e). The submitted CI run failed after 1179 s with its output not kept.
+(i) A working build of release 1.1, on the 1.0 release's build: the router
+was free to move other nets, and sign-off's frozen check counted 14 nets
+routed again against the planned 8. The three rows of ``make signoff 1.1``
+are one run in a clean clone of commit 92db4f6, after a failed run of
+commit 33c258a (same record).

@@ -16,6 +16,23 @@ stlb,setup_slack_ns,0.019232
 stlb,synth_cells,46542
 stlb,timed_endpoints,85452
 stlb,wire_length_um,1.52055e+06
+stlb-eco,bench_cycles,4091
+stlb-eco,bench_hit_latency_max,10
+stlb-eco,bench_lookups_per_kcycle,8000
+stlb-eco,bench_lookups_per_kcycle_random,5801
+stlb-eco,cell_area_um2,13773.3
+stlb-eco,core_area_um2,116188
+stlb-eco,die_area_um2,129212
+stlb-eco,excepted_endpoints,151
+stlb-eco,exceptions,14
+stlb-eco,hold_slack_ns,0.007314
+stlb-eco,max_delays_ns,15.909
+stlb-eco,period_ns,0.909
+stlb-eco,power_mw,453.433
+stlb-eco,setup_slack_ns,0.019232
+stlb-eco,synth_cells,47222
+stlb-eco,timed_endpoints,85452
+stlb-eco,wire_length_um,1.52061e+06
 stlb_bank,bench_cycles,4091
 stlb_bank,bench_hit_latency_max,10
 stlb_bank,bench_lookups_per_kcycle,8000
