@@ -41,8 +41,10 @@ Version 1.1 comes from one ``make signoff`` in a clean clone of commit
 - the ECO's final netlist is proved equal to the patched RTL by the
   equivalence checker (``make eco-equiv``, also in CI).
 
-Sign-off's release bars (``make release``) have not been run on 1.1, so
-version 1.1 is signed off but not yet released.
+Sign-off's release bars passed at ``stlb_bank`` on the same build (``make
+release-bank``, SIGNOFF PASS, 29 checks, every recorded figure within 2%).
+The ECO's release run (``make release-eco``) has not been run, so version
+1.1 is signed off at both levels but not yet released.
 
 Version 1.0
 -----------
@@ -83,7 +85,8 @@ Version 1.0 is signed off and released at both levels.
 Open items
 ----------
 
-- Release 1.1 has not been through sign-off's release bars.
+- Release 1.1 has not been through sign-off's release bars at ``stlb-eco``;
+  the bank's passed on the 1.1 build.
 - The floorplan checks of the top were written for its floorplan and placed
   layouts. Run on the routed and filled layout of 1.0 or 1.1, they count
   filler cells as utilization (99.8%), stop chain 0 at a clock inverter that

@@ -195,7 +195,9 @@ and structure headers; the comparison now leaves those dates out. Commit
 Not checked
 -----------
 
-Sign-off's release bars were not run on 1.1. The ECO's probe of the
+``make release-bank SIGNOFF_JOBS=6`` on the same build gave SIGNOFF PASS at
+``stlb_bank`` in 1139 s (29 checks, ``record`` 18 of 18). The ECO's release
+run was not made. The ECO's probe of the
 next-state functions is not part of the project. The placement of the new
 gates was judged by the router and sign-off's checks only; no picture of
 the ECO's area was taken.
