@@ -39,7 +39,9 @@ Version 1.1 comes from one ``make signoff`` in a clean clone of commit
   check (511.2 ps, 111.3 ps at SS), SLVT share, utilization and channels,
   both floorplan checks and the bank's hashes: all passed.
 - the ECO's final netlist is proved equal to the patched RTL by the
-  equivalence checker (``make eco-equiv``, also in CI).
+  equivalence checker (``make eco-equiv``), in CI's tenth run and on a
+  working build; ``make signoff`` does not run it, and sign-off's own
+  ``equiv`` and ``rtl`` checks passed there.
 
 Sign-off's release bars passed at ``stlb_bank`` on the same build (``make
 release-bank``, SIGNOFF PASS, 29 checks, every recorded figure within 2%).
