@@ -50,7 +50,7 @@ proc fan_in {registers} {
   return $cone
 }
 
-# the three nets, found from the valid register's next-state gate (not A1 A2 + B): the AND term
+# the three nets, found from the valid register's next-state gate, an AOI21: its AND term
 # pairs the hold term with the register's own QN, and B is reset or clear, an OR of the reset and
 # an inverted no-clear
 set valid_n [[$valid_register findITerm QN] getNet]
