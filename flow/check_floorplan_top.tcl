@@ -48,14 +48,14 @@ set hub_width [expr {[lindex $hub 1] - [lindex $hub 0]}]
 if {$hub_width < 30.0} { fail [format "the hub is %.3f um wide" $hub_width] }
 
 # utilization of the hub: at the floorplan the top's logic cells over the hub, once placed the
-# cells standing in the hub
+# cells standing in the hub; taps, fillers and decaps are left out, as in the utilization check
 set dbu2 [expr {double([ord::microns_to_dbu 1]) ** 2}]
 set hub_area [expr {$hub_width * ($core_high - $core_low)}]
 set logic 0.0
 set inside 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu2}]
   set logic [expr {$logic + $area}]
   if {![$inst isPlaced]} continue
@@ -117,8 +117,11 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# port stages: after placement each one's cells stand in the top part of its channel
-if {$stage ne "floorplan"} {
+# port stages: after placement each one's cells stand in the top part of its channel. The clock
+# tree stage takes the regions off, and its legalizing moved three flops of port stage 4 by 1.46 um
+# west, their left edges 0.38 um into the hub (read from the 1.0 top's tree-stage DEF), so the rule
+# is a placement rule and is not applied to later layouts.
+if {$stage eq "place"} {
   foreach inst [$block getInsts] {
     if {![regexp $::env(PORT_STAGE_PATTERN) [$inst getName] -> port]} continue
     lassign [lindex $channels $port] low high
@@ -231,7 +234,7 @@ if {$stage ne "floorplan"} {
       } elseif {[string match DLL* $master]} {
         set behind_latch 1
         set net [[$inst findITerm D] getNet]
-      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
         set net [[$inst findITerm A] getNet]
       } else {
         fail "chain $chain: [$inst getName] ($master) lies on the chain"

@@ -86,16 +86,24 @@ same-as-1.0:
 # The project's checks of the top read the ECO's layout and the patched RTL through these, each in
 # a folder of its own. The scan chains are the 1.0 top's, since the ECO adds no register. The
 # floorplan checks read the 1.0 top's floorplan and placement, which the ECO keeps (sign-off's
-# frozen check holds its pins, outline, placement and clock tree to them). They were not written
-# for a routed and filled layout, where fill counts as utilization and the chains pass clock
-# inverters that repair put there.
+# frozen check holds its pins, outline, placement and clock tree to them), and then the ECO's
+# finished layout (eco-floorplan-check), where the port-stage rule, a placement rule, is not applied.
 ECO_CHECK_VARS = CHECKS=$(ECO)/checks FLAT=$(ECO)/flat FLAT_TOP_DB=$(abspath $(ECO)/finish/$(ECO_TOP).odb) \
 	TOP_CLOCK_DB=$(ECO)/finish/$(ECO_TOP).odb TOP_CLOCK_CHECK=$(ECO)/clock_check \
 	SCAN_TOP_NETLIST=$(ECO)/finish/$(ECO_TOP).v SCAN_TOP_CHAIN_FILE=$(TOP)/place/scan_chains.txt \
 	SLVT_TOP_DEF=$(ECO)/finish/$(ECO_TOP).def UTIL_TOP_DEFS="$(TOP)/floorplan/$(TOP_TOP).def $(ECO)/finish/$(ECO_TOP).def" \
 	XCHECK_RTL="$(ECO_RTL) $(filter-out $(TOP_RTL),$(BANK_RTL))" OWN_OUT=$(SIGNOFF_OUT)/eco
-ECO_OWN_CHECKS = bank-check top-check scan-check-bank scan-check-top xcheck flat-timing top-clock-check slvt-check \
-	util-check same-as-1.0
+ECO_OWN_CHECKS = bank-check top-check eco-floorplan-check scan-check-bank scan-check-top xcheck flat-timing \
+	top-clock-check slvt-check util-check same-as-1.0
+
+# banks, channels, pins, the hub's utilization without fill, routing layers and the sixteen chains,
+# through the buffers and inverters that repair put on them, on the ECO's finished layout
+ECO_FLOORPLAN_DEF ?= $(ECO)/finish/$(ECO_TOP).def
+.PHONY: eco-floorplan-check
+eco-floorplan-check: $(ECO_FLOORPLAN_DEF)
+	CHECK_DEF=$< CHECK_STAGE=finish BANK_LEF=$(TOP_BANK_LEF) \
+	  TOP_LAYER=$(TOP_TOP_LAYER) SCAN_CHAINS=$(TOP_SCAN_CHAINS) PORT_STAGE_PATTERN='$(TOP_PORT_STAGE_PATTERN)' \
+	  $(OPENROAD) -no_init -exit flow/check_floorplan_top.tcl
 
 .PHONY: eco-own signoff-eco release-eco
 eco-own: $(ECO_SRC)/stamp
