@@ -43,10 +43,11 @@ Version 1.1 comes from one ``make signoff`` in a clean clone of commit
   working build; ``make signoff`` does not run it, and sign-off's own
   ``equiv`` and ``rtl`` checks passed there.
 
-Sign-off's release bars passed at ``stlb_bank`` on the same build (``make
-release-bank``, SIGNOFF PASS, 29 checks, every recorded figure within 2%).
-The ECO's release run (``make release-eco``) has not been run, so version
-1.1 is signed off at both levels but not yet released.
+Sign-off's release bars passed at both levels on the same build: ``make
+release-bank`` gave SIGNOFF PASS at ``stlb_bank`` (29 checks) and ``make
+release-eco`` at ``stlb-eco`` (31 checks), each with every recorded figure
+within its bar (``record`` 18 of 18 and 19 of 19). Version 1.1 is signed
+off and released at both levels.
 
 Version 1.0
 -----------
@@ -87,15 +88,17 @@ Version 1.0 is signed off and released at both levels.
 Open items
 ----------
 
-- Release 1.1 has not been through sign-off's release bars at ``stlb-eco``;
-  the bank's passed on the 1.1 build.
-- The floorplan checks of the top were written for its floorplan and placed
-  layouts. Run on the routed and filled layout of 1.0 or 1.1, they count
-  filler cells as utilization (99.8%), stop chain 0 at a clock inverter that
-  repair put on it, and find three cells of port stage 4 moved below the top
-  of its channel after placement. The ECO's own checks therefore run them on
-  the 1.0 floorplan and placement, which the ECO keeps; the three moved cells
-  were not traced.
+- The top's floorplan check was written for its floorplan and placed
+  layouts. Run on the routed and filled layouts of 1.0 and 1.1 it counted
+  filler cells as utilization (99.8%) and stopped chain 0 at a
+  CKINVDCx20, an INVx2 of the chain that the route stage's repair had
+  resized. From commit 21ca629 it leaves fillers and decaps out (63.2% on
+  both layouts) and passes clock inverters on a chain, and it also runs on
+  the ECO's finished layout (``eco-floorplan-check``). Its port-stage rule
+  stays a placement rule: the tree stage takes the port stages' regions off,
+  and its legalizing moved three flops of port stage 4 by 1.46 um west,
+  their left edges 0.38 um into the hub (read from the 1.0 top's tree-stage
+  DEF). Those three flops stand so in 1.0 and 1.1.
 - The ECO's three nets were found by comparing each register's next-state
   function on random vectors, a one-off probe that the project does not
   keep; the equivalence checker and sign-off's equiv and rtl checks prove the

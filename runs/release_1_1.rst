@@ -192,12 +192,32 @@ which differed from 1.0's in 896 bytes, all of them dates in the library
 and structure headers; the comparison now leaves those dates out. Commit
 92db4f6 mended both.
 
+Release bars
+------------
+
+Both release runs ran on the build of the ``make signoff`` above, with
+nothing rebuilt in between. ``make release-bank SIGNOFF_JOBS=6`` gave
+SIGNOFF PASS at ``stlb_bank`` in 1139 s (29 checks, ``record`` 18 of 18).
+``make release-eco SIGNOFF_JOBS=6``, in the next session, checked that the
+bank's files were those of its sign-off run and then gave, in 4471 s::
+
+    PASS  frozen       6 of 6 items passed, 281 s
+    PASS  slack        42 of 42 items passed, 1316 s
+    PASS  drc          3 of 3 items passed, 4427 s
+    PASS  mutants      2 of 2 items passed, 4459 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS stlb-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+With both, release 1.1 has sign-off's verdict and its release bars at both
+levels, on one build of commit 92db4f6.
+
 Not checked
 -----------
 
-``make release-bank SIGNOFF_JOBS=6`` on the same build gave SIGNOFF PASS at
-``stlb_bank`` in 1139 s (29 checks, ``record`` 18 of 18). The ECO's release
-run was not made. The ECO's probe of the
-next-state functions is not part of the project. The placement of the new
-gates was judged by the router and sign-off's checks only; no picture of
-the ECO's area was taken.
+The ECO's probe of the next-state functions is not part of the project. The
+placement of the new gates was judged by the router and sign-off's checks
+only; a picture of the ECO's area was tried with every layer and with the
+signal layers hidden, and neither showed the four gates apart from their
+neighbours, so none is kept.

@@ -63,6 +63,7 @@ make signoff 1.1, bank    signoff   +77.1    0      +6.7  n/a       0   2,453  R
 make signoff 1.1, ECO     signoff   +19.2    0      +7.3  n/a       0   13,773 Release 1.1: the error log's ECO
 flat, make signoff 1.1    finish    +17.4    0      +7.4  n/a       n/a n/a    Release 1.1: the error log's ECO
 release bars 1.1, bank    signoff   +77.1    0      +6.7  n/a       0   2,453  Release 1.1: the error log's ECO
+release bars 1.1, ECO     signoff   +19.2    0      +7.3  n/a       0   13,773 Release 1.1: the error log's ECO
 CI, release 1.1           all       n/a      n/a    n/a   n/a       n/a n/a    CI from a clean clone
 ========================= ========= ======== ====== ===== ========= === ====== ================
 
