@@ -56,7 +56,7 @@ CI_JOBS ?= 6
 CI_STEPS = function-top function-bank xcheck \
 	bank-gds bank-netlist bank-views bank-check bank-early bank-equiv layout-bank scan-check-bank \
 	top-gds routing-top layout-top top-early flat-timing top-netlist top-check top-equiv top-clock-check scan-check-top \
-	slvt-check util-check function-eco eco-gds eco-equiv
+	slvt-check util-check function-eco eco-gds eco-equiv eco-floorplan-check
 ci_result = $(CI)/steps/$(1).result
 
 # shell lines that make a target and set result to PASS, OPEN or FAIL:
@@ -82,7 +82,7 @@ $(foreach step,top-netlist top-check top-early top-clock-check layout-top routin
 	$(call ci_result,$(step))): $(call ci_result,top-gds)
 $(foreach step,top-equiv scan-check-top,$(call ci_result,$(step))): $(call ci_result,top-netlist) $(call ci_result,bank-netlist)
 $(call ci_result,eco-gds): $(call ci_result,top-gds)
-$(call ci_result,eco-equiv): $(call ci_result,eco-gds)
+$(foreach step,eco-equiv eco-floorplan-check,$(call ci_result,$(step))): $(call ci_result,eco-gds)
 
 ci:
 	@rm -rf $(CI)/steps; mkdir -p $(CI)/steps
