@@ -215,3 +215,35 @@ they add little to the run. Its build held 7.8 GB at the end, against 6.4 GB
 before the ECO. The commits after 55f7596 change the sign-off targets
 (``signoff-eco``, ``same-as-1.0``) and the documents, which CI does not
 run, and CI was not run again on the last commit.
+
+Eleventh and twelfth runs, release 1.1
+--------------------------------------
+
+``bash .ci/run`` ran twice more from fresh clones with an empty HOME and a
+bare ``PATH``, each beside a sign-off run at six jobs:
+
+- commit 53b351e, beside the ECO's whole sign-off run of the second
+  clean-clone ``make signoff`` (record Release 1.1: the error log's ECO):
+  26 passed, 0 failed, 2056 s (34.3 minutes), ``function-top`` 2027 s;
+- commit 4544a9a, which adds the step ``eco-floorplan-check`` (the top's
+  floorplan check on the ECO's finished layout, after ``eco-gds``), beside
+  ``make release`` on that ``make signoff``'s build: 27 passed, 0 failed,
+  1983 s (33.0 minutes)::
+
+    PASS function-top 1856 s
+    PASS function-bank 1048 s
+    PASS top-gds 1298 s
+    PASS layout-top 610 s
+    PASS routing-top 599 s
+    PASS function-eco 266 s
+    PASS eco-equiv 90 s
+    PASS eco-floorplan-check 32 s
+    27 passed, 0 failed
+    open (listed in signoff/pending): 0
+
+In the twelfth run the layout chain set the length: the bank's GDS and
+views (44 s), the top's flow to GDS (1298 s) and its layout check (610 s),
+1952 s in all, with ``function-top`` (sign-off's bench and design checks of
+the top, at a lower priority) close behind at 1856 s. In the eleventh,
+``function-top`` took 2027 s and set it. Each build held 7.8 GB. Neither run had the machine to itself, so neither shows
+whether CI meets its 30-minute aim alone.

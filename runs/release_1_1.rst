@@ -177,6 +177,58 @@ was seen to fail once on a bad input: with one digest changed it printed
 ``build/bank/finish/stlb_bank.gds: FAILED, content differs`` and exited 1,
 and with a missing file it named the file and exited 1.
 
+The floorplan check on the ECO's finished layout
+------------------------------------------------
+
+The top's floorplan check (``flow/check_floorplan_top.tcl``) had run on the
+1.0 floorplan and placement only. Run by hand on the routed layouts of the
+1.0 top's stages, it failed from the route stage on in three ways, each
+traced in the DEFs:
+
+- utilization: it counted filler cells, 99.8% of the hub after finish;
+- chain 0: it stopped at ``_069228_``, a CKINVDCx20 on the chain, which
+  was an INVx2 after the tree stage and which the route stage's repair
+  resized, and it passes only buffers and INV cells;
+- port stage 4: three flops (``queue_payload[15]``, ``queue_payload[32]``,
+  ``rsp_frame[6]``) stood at x = 538.6 to 539.0 um, with the channel
+  starting at 539.028 um. Placement had put them at the region's west edge
+  (540.108 um); the tree stage takes the port stages' regions off, as its
+  script says, and its legalizing after hold repair moved them 1.46 um
+  west, keeping their rows at the top of the die.
+
+Commit 21ca629 leaves fillers and decaps out of the hub's utilization, as
+the utilization check does, passes CKINV cells on a chain as it passes INV
+cells, and applies the port-stage rule at the placement alone. Its results
+at the floorplan and placement are unchanged (61.8% and 53.7% of the hub,
+every chain traced). The new target ``eco-floorplan-check`` runs it on the
+ECO's finished DEF: hub 63.2%, 16,387 scan flops on 16 chains, each through
+one bank chain. It failed on a copy of that DEF with one SI pin taken off
+chain 0's net (``FAIL chain 0 is open``, then the flops left on no chain),
+and the 1.0 finish DEF passes it too.
+
+``make signoff SIGNOFF_JOBS=6`` ran again in a clean clone of commit
+21ca629, which adds the target to the ECO's own checks, and passed in 7262 s
+(2 h 1 min), with a CI run beside it for 34 minutes::
+
+    SIGNOFF PASS stlb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS stlb-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    PASS bank-check
+    PASS top-check
+    PASS eco-floorplan-check
+    PASS scan-check-bank
+    PASS scan-check-top
+    PASS xcheck
+    PASS flat-timing
+    PASS top-clock-check
+    PASS slvt-check
+    PASS util-check
+    PASS same-as-1.0
+    PASS bank-unchanged
+
+Its recorded figures left runs/signoff.csv unchanged (``git diff`` empty
+after both ``--record`` runs): setup +19.2 ps, hold +7.3 ps and 453.43 mW at
+``stlb-eco``, and the frozen figures and goals as above.
+
 Earlier clean-clone runs
 ------------------------
 
