@@ -47,7 +47,9 @@ Sign-off's release bars passed at both levels on the same build: ``make
 release-bank`` gave SIGNOFF PASS at ``stlb_bank`` (29 checks) and ``make
 release-eco`` at ``stlb-eco`` (31 checks), each with every recorded figure
 within its bar (``record`` 18 of 18 and 19 of 19). Version 1.1 is signed
-off and released at both levels.
+off and released at both levels. ``make signoff`` and ``make release`` passed
+again, with the same figures, in a clean clone of commit 21ca629, whose own
+checks also run the top's floorplan check on the ECO's finished layout.
 
 Version 1.0
 -----------

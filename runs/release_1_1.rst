@@ -229,6 +229,16 @@ Its recorded figures left runs/signoff.csv unchanged (``git diff`` empty
 after both ``--record`` runs): setup +19.2 ps, hold +7.3 ps and 453.43 mW at
 ``stlb-eco``, and the frozen figures and goals as above.
 
+``make release SIGNOFF_JOBS=6`` on that build passed in 6207 s, with CI's
+twelfth run beside it for 33 minutes::
+
+    SIGNOFF PASS stlb_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS stlb-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+with ``record`` 18 of 18 and 19 of 19, ``frozen`` 6 of 6 and ``goals`` 8 of
+8. Release 1.1 thus has both runs, sign-off and release bars, on clean
+clones of commit 92db4f6 and of commit 21ca629.
+
 Earlier clean-clone runs
 ------------------------
 

@@ -65,6 +65,7 @@ flat, make signoff 1.1    finish    +17.4    0      +7.4  n/a       n/a n/a    R
 release bars 1.1, bank    signoff   +77.1    0      +6.7  n/a       0   2,453  Release 1.1: the error log's ECO
 release bars 1.1, ECO     signoff   +19.2    0      +7.3  n/a       0   13,773 Release 1.1: the error log's ECO
 make signoff 21ca629 (j)  signoff   +19.2    0      +7.3  n/a       0   13,773 Release 1.1: the error log's ECO
+release bars 21ca629 (j)  signoff   +19.2    0      +7.3  n/a       0   13,773 Release 1.1: the error log's ECO
 CI, release 1.1           all       n/a      n/a    n/a   n/a       n/a n/a    CI from a clean clone
 CI, 53b351e and 4544a9a   all       n/a      n/a    n/a   n/a       n/a n/a    CI from a clean clone
 ========================= ========= ======== ====== ===== ========= === ====== ================
@@ -92,4 +93,5 @@ are one run in a clean clone of commit 92db4f6, after a failed run of
 commit 33c258a (same record).
 (j) ``make signoff`` again in a clean clone of commit 21ca629, which runs the
 floorplan check on the ECO's finished layout too: both levels SIGNOFF PASS,
-every project check passed, the recorded figures unchanged.
+every project check passed, the recorded figures unchanged; then ``make
+release`` on its build, SIGNOFF PASS at both levels.
