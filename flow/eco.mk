@@ -101,9 +101,7 @@ ECO_OWN_CHECKS = bank-check top-check eco-floorplan-check scan-check-bank scan-c
 ECO_FLOORPLAN_DEF ?= $(ECO)/finish/$(ECO_TOP).def
 .PHONY: eco-floorplan-check
 eco-floorplan-check: $(ECO_FLOORPLAN_DEF)
-	CHECK_DEF=$< CHECK_STAGE=finish BANK_LEF=$(TOP_BANK_LEF) \
-	  TOP_LAYER=$(TOP_TOP_LAYER) SCAN_CHAINS=$(TOP_SCAN_CHAINS) PORT_STAGE_PATTERN='$(TOP_PORT_STAGE_PATTERN)' \
-	  $(OPENROAD) -no_init -exit flow/check_floorplan_top.tcl
+	$(call top_floorplan_check,$<,finish)
 
 .PHONY: eco-own signoff-eco release-eco
 eco-own: $(ECO_SRC)/stamp

@@ -109,12 +109,15 @@ top-groute: $(TOP)/place/$(TOP_TOP).odb flow/top/groute.tcl
 top-early: $(TOP)/place/$(TOP_TOP).def
 	$(SIGNOFF) run signoff/stlb.toml --early $< --out $(BUILD)/early/$(TOP_TOP)
 
+# floorplan and scan targets of one DEF of the top: $(call top_floorplan_check,DEF,STAGE)
+top_floorplan_check = CHECK_DEF=$(1) CHECK_STAGE=$(2) BANK_LEF=$(TOP_BANK_LEF) \
+	TOP_LAYER=$(TOP_TOP_LAYER) SCAN_CHAINS=$(TOP_SCAN_CHAINS) PORT_STAGE_PATTERN='$(TOP_PORT_STAGE_PATTERN)' \
+	$(OPENROAD) -no_init -exit flow/check_floorplan_top.tcl
+
 # floorplan and scan targets, after the floorplan and after placement
 top-check: $(TOP)/floorplan/$(TOP_TOP).def $(TOP)/place/$(TOP_TOP).def
 	for stage in floorplan place; do \
-	  CHECK_DEF=$(TOP)/$$stage/$(TOP_TOP).def CHECK_STAGE=$$stage BANK_LEF=$(TOP_BANK_LEF) \
-	    TOP_LAYER=$(TOP_TOP_LAYER) SCAN_CHAINS=$(TOP_SCAN_CHAINS) PORT_STAGE_PATTERN='$(TOP_PORT_STAGE_PATTERN)' \
-	    $(OPENROAD) -no_init -exit flow/check_floorplan_top.tcl || exit 1; \
+	  $(call top_floorplan_check,$(TOP)/$$stage/$(TOP_TOP).def,$$stage) || exit 1; \
 	done
 
 # netlist of a layout stage, without taps and fillers
