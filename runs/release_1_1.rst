@@ -205,6 +205,9 @@ ECO's finished DEF: hub 63.2%, 16,387 scan flops on 16 chains, each through
 one bank chain. It failed on a copy of that DEF with one SI pin taken off
 chain 0's net (``FAIL chain 0 is open``, then the flops left on no chain),
 and the 1.0 finish DEF passes it too.
+A later commit folds the check's command into one make function that
+``top-check`` and ``eco-floorplan-check`` share; both were run again on the
+21ca629 build and passed, and the cut copy failed as before.
 
 ``make signoff SIGNOFF_JOBS=6`` ran again in a clean clone of commit
 21ca629, which adds the target to the ECO's own checks, and passed in 7262 s
