@@ -127,6 +127,7 @@ Open items
 - CI ran in 1872 s with the ECO's steps (tenth run, beside the bank's
   sign-off run), after 1661 s and 1782 s for 1.0, and in 1983 s with the
   floorplan check of the ECO's layout (twelfth run, beside a release run),
-  over its 30-minute aim; the top's flow and layout check set it. The
+  and in 2019 s alone (thirteenth run), over its 30-minute aim; the top's
+  flow and layout check, one after the other, set it. The
   submitted CI run of commit 2b5ab77 failed, most likely on a full disk
   (record CI from a clean clone).

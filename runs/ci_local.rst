@@ -247,3 +247,26 @@ views (44 s), the top's flow to GDS (1298 s) and its layout check (610 s),
 the top, at a lower priority) close behind at 1856 s. In the eleventh,
 ``function-top`` took 2027 s and set it. Each build held 7.8 GB. Neither run had the machine to itself, so neither shows
 whether CI meets its 30-minute aim alone.
+
+Thirteenth run, machine to itself
+---------------------------------
+
+``bash .ci/run`` from a fresh clone of commit ea4b8e0 (the floorplan check's
+command in one make function), empty HOME, bare ``PATH``, with nothing else
+running: 27 passed, 0 failed, 2019 s (33.7 minutes)::
+
+    PASS function-top 1674 s
+    PASS top-gds 1336 s
+    PASS function-bank 985 s
+    PASS layout-top 608 s
+    PASS routing-top 583 s
+    PASS top-check 10 s
+    PASS eco-floorplan-check 31 s
+    27 passed, 0 failed
+    open (listed in signoff/pending): 0
+
+The layout chain set it: the bank's GDS and views (44 s), the top's flow to
+GDS (1336 s) and its layout check (608 s), 1988 s in all. Alone, CI is 3.7
+minutes over its 30-minute aim, and scheduling cannot take that off, since
+the chain is one step after another; a shorter run needs a faster top flow
+or layout check. Not done here.

@@ -68,6 +68,7 @@ make signoff 21ca629 (j)  signoff   +19.2    0      +7.3  n/a       0   13,773 R
 release bars 21ca629 (j)  signoff   +19.2    0      +7.3  n/a       0   13,773 Release 1.1: the error log's ECO
 CI, release 1.1           all       n/a      n/a    n/a   n/a       n/a n/a    CI from a clean clone
 CI, 53b351e and 4544a9a   all       n/a      n/a    n/a   n/a       n/a n/a    CI from a clean clone
+CI, ea4b8e0, alone        all       n/a      n/a    n/a   n/a       n/a n/a    CI from a clean clone
 ========================= ========= ======== ====== ===== ========= === ====== ================
 
 (a) On the layout before the final grid and scan order: it failed
