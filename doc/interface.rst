@@ -136,6 +136,9 @@ and ``offsets`` all zero.
 
 With no contention, a hit response is valid 10 cycles after the request
 transfer (the transfer at edge A, ``rsp_valid`` high after edge A+10).
+The block serves one lookup per bank per cycle. On hits spread over the
+banks it serves at least 7,900 lookups per 1,000 cycles with eight banks and
+3,950 with four.
 
 Fill
 ----

@@ -302,8 +302,9 @@ Ingress queue
 ~~~~~~~~~~~~~
 
 Six entries for each port, each with its bank index computed on entry. Every
-bank arbiter sees, for each port, that port's oldest entry for the bank, and
-whether it is the port's oldest entry of all.
+bank arbiter sees, for each port, that port's oldest entry for the bank,
+whether it is the port's oldest entry of all, and whether the port holds
+another entry for the bank (Hub decisions, Issue).
 
 Issue arbiter
 ~~~~~~~~~~~~~
@@ -346,9 +347,11 @@ the walker in order on ``walk_*``.
 
 A replay is a lookup of a waiting entry, issued once its walk's FILL has been
 issued. A replay that hits frees its entry. A replay that misses keeps its
-entry and is compared again, as above, in the cycle its result returns. The
-miss unit issues at most one replay a cycle, and replay results bypass the
-retry queues.
+entry and is compared again, as above, in the cycle its result returns.
+The miss unit has a single replay candidate register, which reloads only
+after its grant. A bank is therefore not granted the same replay in two
+consecutive cycles, and replays issue at most one every three cycles. Replay
+results bypass the retry queues.
 
 The retry queue needs a free entry for every port lookup in flight to its
 bank. With grants at A+2 and results at A+8, eight entries keep one lookup a
@@ -398,15 +401,21 @@ The RTL settles the points below, which the description above leaves open.
 
 Issue. The port stage computes the bank index from the request pins and
 registers it with the request. Besides the oldest entry for each bank, the
-ingress queue registers whether that entry is its port's second oldest. The
-queue registers still show an entry in the cycle after its grant, so a bank
-never grants the port that it granted in the previous cycle, and a port whose
-oldest entry holds a grant offers its second oldest entry as its oldest. A
-bank grants a port an entry that is not the port's oldest only if the port's
-oldest entry is not the sole oldest entry at a bank that takes a lookup in
-that cycle, because the port would accept that grant instead. A port accepts
-the grant of its oldest entry, else that of the lowest bank. A bank's round
-robin moves only when its grant is accepted.
+ingress queue registers, for each bank, whether the port holds at least two
+entries for that bank, and which bank its second oldest entry is for. The
+queue registers still show an entry in the cycle after its grant. A bank's
+arbiter therefore holds back the port that it granted in the previous cycle
+only when that port holds a single entry for the bank, which the grant may
+be taking. A port with another entry for the bank competes, because at most
+one entry leaves a port in a cycle. A port's accept takes its oldest entry
+for the bank, so lookups of one port to one bank keep their order. A port
+whose oldest entry was granted offers its second oldest entry as its oldest.
+A bank thus takes one lookup a cycle, also when one port sends every lookup
+to it. A bank grants a port an entry that is not the port's oldest only if
+the port's oldest entry is not the sole oldest entry at a bank that takes a
+lookup in that cycle, because the port would accept that grant instead. A
+port accepts the grant of its oldest entry, else that of the lowest bank. A
+bank's round robin moves only when its grant is accepted.
 
 Retry room. A lookup holds room in its bank's retry queue from its issue
 until its result is a hit, or until its miss leaves the retry queue. A port
