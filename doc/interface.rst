@@ -38,10 +38,11 @@ Port                        Dir   Width Meaning
 ``core<i>_rsp_frame``       out   32    PA[43:12] of the requested page
 ``core<i>_rsp_attr``        out   6     bit 0 read, 1 write, 2 execute, 3 user, 5:4 memory type
 ``core<i>_rsp_page_valid``  out   8     valid mask of the eight pages of the cluster
-``core<i>_rsp_offsets``     out   24    frame offset PA[14:12] of page j in bits 3j+2:3j
+``core<i>_rsp_offsets``     out   24    frame offset PA[14:12] of page j in bits 3j+2:3j, any value for a page outside ``page_valid``
 =========================== ===== ===== =====================================
 
-Walk request, valid/ready, driven from registers.
+Walk request, valid/ready, driven from registers. The block holds
+``walk_valid`` and the fields until the transfer.
 
 =========================== ===== ===== =====================================
 Port                        Dir   Width Meaning
@@ -173,7 +174,10 @@ all         every translation
 =========== ============================================================
 
 A page invalidation also removes any 2 MB or 1 GB page that covers VA under
-the same rule. ``inv_ready`` is low from the transfer until ``inv_done``.
+the same rule. ``inv_ready`` is low from the transfer and rises in the same
+cycle as ``inv_done``. With nothing else in progress, ``inv_done`` is high
+after edge T+18 for the page kind and after edge T+529 for the other kinds,
+T being the transfer edge.
 After ``inv_done``, no response leaves the block that carries a translation
 removed by the invalidation, and no walk that was outstanding at the transfer
 installs anything.
@@ -186,10 +190,10 @@ Case                                            Outcome
 =============================================== =====================================================
 Two ports look up one page in one cycle         Both are answered. Each can hit, or miss and wait on one walk. Order free.
 Miss while a walk of the same cluster pends     The miss waits. It is looked up again after the fill.
-Fill against an invalidation                    A walk outstanding at the invalidation's transfer answers and installs nothing.
+Fill against an invalidation                    A walk outstanding at the invalidation's transfer answers and installs nothing. A walk whose fill is accepted at the transfer edge counts as outstanding.
 Lookup against a FILL of the same set           A lookup issued before the FILL's write sees the old set and can miss again. One issued after sees the new entry.
 Full miss table                                 Misses park in their bank's retry queue. Lookups to that bank stop when its queue could overflow, and ``req_ready`` falls when the ingress queue is full.
-Invalidation against a lookup in flight         A lookup issued before the invalidation's write can return the old translation, before ``inv_done`` only.
+Invalidation against a lookup in flight         For every kind, a lookup transferred no later than the invalidation can return the old translation, before ``inv_done`` only.
 Two fills for one cluster                       The second overwrites the first way that matches it. No duplicate way remains.
 =============================================== =====================================================
 
@@ -206,16 +210,27 @@ Offset  Name      Access Fields
 ======= ========= ====== ==========================================================
 0x000   ID        RO     31:16 0x5354, 15:8 0x4C, 7:0 number of banks
 0x004   CTRL      RW     0 enable (reset 1), 1 parity check enable (reset 1)
-0x008   INJECT    RW     0 arm: the next installing FILL writes one word with inverted parity; reads 1 until it has; 1 word: 0 tag, 1 data
+0x008   INJECT    RW     0 arm, 1 word (0 tag, 1 data)
 0x00C   ERR_COUNT RO     15:0 parity and multiple-hit errors reported, saturating
 0x010   ERR_FIRST RO     31 valid, 6:4 bank, 3:2 way, 1:0 code (1 tag, 2 data, 3 multiple hit)
 0x014   ERR_CLEAR WO     0: writing 1 clears ERR_COUNT and ERR_FIRST
 ======= ========= ====== ==========================================================
 
+Bits not listed read 0. Writes to them and to RO registers are ignored, and
+ERR_CLEAR reads 0.
+
+The next installing FILL takes the INJECT arm. A 4 KB FILL that takes it
+writes one word with inverted parity, and a 2 MB or 1 GB FILL writes none.
+INJECT bit 0 reads 1 until a FILL has taken the arm.
+
 With enable at 0, every lookup misses and fills install nothing, but each
-request is still answered. Enable changes take effect a few ``clk`` cycles
-after the APB write. ERR_COUNT and ERR_FIRST are copied from ``clk`` to
-``apb_pclk`` continuously, and show a report within 10 ``apb_pclk`` cycles.
+request is still answered. Lookups still check parity and report errors
+while parity check enable is 1. Enable changes take effect within 10 ``clk``
+cycles after the APB write completes. The report of a lookup transferred at
+edge A with no contention reaches the error log in the cycle after edge A+8.
+ERR_COUNT and ERR_FIRST are copied from ``clk`` to ``apb_pclk``
+continuously, and show a report within 10 ``apb_pclk`` cycles after it
+reaches the log.
 
 From version 1.1, ERR_FIRST holds the first report after ``rst_n`` or after
 a clear, until the next clear. Version 1.0 held the latest report at the
@@ -224,12 +239,14 @@ saturates. When several banks report in the cycle that is captured, the
 lowest bank is kept. While valid is 0 the other fields keep the values of
 the report held before the clear.
 
-A clear takes effect in ``clk`` in one cycle, when the ERR_CLEAR request
-leaves its two-flop synchronizer, two or three ``clk`` edges after the APB
-write completes. A report that reaches the log in that cycle is discarded:
-it is neither counted nor captured, as in version 1.0. A report in an earlier
-cycle is counted and captured, and is then cleared. A report in a later cycle
-is counted and, as the first one after the clear, captured.
+A write to ERR_CLEAR that completes within 5 ``apb_pclk`` cycles of the last
+one that acted is ignored, and one that completes 6 or more cycles later
+acts. A clear takes effect in ``clk`` in one cycle, when the ERR_CLEAR
+request leaves its two-flop synchronizer, two or three ``clk`` edges after
+the APB write completes. A report that reaches the log in that cycle is
+discarded: it is neither counted nor captured, as in version 1.0. A report
+in an earlier cycle is counted and captured, and is then cleared. A report in
+a later cycle is counted and, as the first one after the clear, captured.
 
 Resets
 ------
@@ -240,13 +257,13 @@ of its own domain. Every ready output (``core<i>_req_ready``, ``fill_ready``,
 ``inv_ready``, ``apb_pready``) is low while its reset pin is low, from the
 moment of assertion.
 
-=============== ============== =============================================================================================================================================================================================================================================================================================
+=============== ============== =========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 Reset           Minimum length Effect
-=============== ============== =============================================================================================================================================================================================================================================================================================
-``rst_n``       8 ``clk``      Clears every request, walk, fill and invalidation in flight. After release each bank writes every entry invalid (about 260 cycles). Ready outputs rise after that. The walker must be reset by the same ``rst_n``. Control register values are kept, and the error log in ``clk`` is cleared.
-``apb_presetn`` 4 ``apb_pclk`` Returns the control registers to their reset values, which reach ``clk`` within 4 ``clk`` cycles after release. Traffic on ``clk`` continues. ERR_COUNT and ERR_FIRST are copied again after release.
+=============== ============== =========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
+``rst_n``       8 ``clk``      Clears every request, walk, fill and invalidation in flight. Other outputs keep their values until the first ``clk`` edge after assertion. From that edge ``core<i>_rsp_valid``, ``walk_valid`` and ``inv_done`` stay low until the ready outputs rise. After release each bank writes every entry invalid, and the ready outputs rise after edge R+265, R being the first ``clk`` edge that samples ``rst_n`` high. The walker must be reset by the same ``rst_n``. Control register values are kept, and the error log in ``clk`` is set to zero (ERR_COUNT and every ERR_FIRST field).
+``apb_presetn`` 4 ``apb_pclk`` Returns the control registers to their reset values, which reach ``clk`` within 4 ``clk`` cycles after release, and cancels an INJECT arm that no FILL has taken. Traffic on ``clk`` continues. ERR_COUNT and ERR_FIRST are copied again after release.
 both            the longer     As both.
-=============== ============== =============================================================================================================================================================================================================================================================================================
+=============== ============== =========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 
 An access in the first cycle after a reset's release is handled normally
 once the ready output is high. A transfer of a crossing cut by a reset of one

@@ -110,6 +110,8 @@ Open items
   timing is an estimate (Hand-off views).
 - Margins held at the release: clock skew 111.3 ps at SS against 120 ps;
   flat hold +7.4 ps at FF; the top's hold +7.3 ps (record Closure runs).
+- The router's crosstalk repair is switched off, and neither level times
+  crosstalk. Every timing margin in the documents leaves coupling out.
 - The top's drop is judged where sign-off feeds each bank's current (the
   banks' middle row); the analysis with the current along the bank's pins
   (0.75%) was run by hand, and no project check repeats it (Floorplan,

@@ -170,16 +170,18 @@ Operations:
   report. With ``cfg_enable`` low every lookup misses.
 - FILL, 4 KB, with install set: reads the set. It writes the way whose entry
   has the same virtual cluster, ASID, VMID, physical cluster, attributes,
-  dirty and global; else an invalid way; else a way with a parity error; else
-  the PLRU victim. In the same write, every other way of the same virtual
-  cluster and VMID, whose ASID is the same or where either entry is global,
-  loses the new entry's pages; a way left with no page is written invalid.
+  dirty and global; else the lowest invalid way; else the lowest way with a
+  parity error; else the PLRU victim. In the same write, every other way of
+  the same virtual cluster and VMID, whose ASID is the same or where either
+  entry is global, loses the new entry's pages; a way left with no page is
+  written invalid.
   The written way becomes most recently used.
 - FILL, 2 MB or 1 GB, with install set: compares the FA array and overwrites
   the lowest entry that overlaps the new page (VMID, ASID as above, VA
   compared above the larger of the two page sizes) and clears the other
   overlapping entries; else it writes the lowest invalid entry, else the entry
-  at the replacement pointer, which then advances.
+  at the replacement pointer, which then advances. The pointer is 0 after
+  reset.
 - FILL with install clear writes nothing. Every FILL gives ``RSP_RESP``: the
   fault response when fault is set, else the translation from the beats.
 - INV_PAGE: reads the set; every way that matches VA cluster, VMID and (ASID
@@ -193,8 +195,8 @@ Operations:
   way whose tag matches. A way with an error does not hit and is reported
   (``err_valid``, code and way, at B3). A read-modify-write that reads a way
   with an error writes it invalid.
-- FILL with inject set writes its new tag word (inject_data clear) or data
-  word (set) with every parity bit inverted.
+- A 4 KB FILL with inject set writes its new tag word (inject_data clear) or
+  data word (set) with every parity bit inverted.
 
 Further rules of the bank, where the operations above leave a choice:
 
@@ -208,7 +210,9 @@ Further rules of the bank, where the operations above leave a choice:
   page is formed like an FA hit: PA[43:21] (``pa_cluster[28:6]``) with
   VA[20:12], or PA[43:30] (``pa_cluster[28:15]``) with VA[29:12],
   ``page_valid`` 8'hFF and offset j equal to j. The second beat's page valid
-  and offsets are not used for a large page, and inject has no effect on it.
+  and offsets are not used for a large page. A large-page FILL with inject
+  set has taken the INJECT arm in the hub, and writes no word with inverted
+  parity.
 - Clearing duplicates. Both FILL rules also take in entries of another ASID
   where either entry is global, and the large-page rule entries of another
   size. A global entry beside a private one of the same page, or a 2 MB entry
@@ -227,7 +231,11 @@ Further rules of the bank, where the operations above leave a choice:
   a parity error (``ERR_TAG_PARITY`` or ``ERR_DATA_PARITY``), else a multiple
   hit (``ERR_MULTI_HIT``) with ``err_way`` the lowest way that hit, or 0 when
   only FA entries hit. The report is at the pins in the same cycle as the
-  result, or alone for a SWEEP set.
+  result, or alone for a SWEEP set. Of the FILLs, only one that installs a
+  4 KB cluster can report. A FILL that installs nothing, or installs a 2 MB or
+  1 GB page, reports nothing.
+- Besides the FILL's target, a read-modify-write writes only a way that
+  loses a page or has an error. No other way is written.
 - Writing a way invalid writes its tag word zero and leaves its data word.
 - ``cfg_enable`` and ``cfg_parity_en`` are registered at B0 and used by the
   later stages without further alignment.
@@ -439,9 +447,10 @@ Control crossings. INJECT's arm crosses as a request level that ``clk``
 acknowledges by a level (a four-phase handshake), and ERR_CLEAR crosses the
 same way, because a pair of toggles loses its phase when one side alone is
 reset. A write to INJECT while an injection is pending is ignored, and so is a
-write to ERR_CLEAR while a clear is in progress. An arm that a FILL used just
-before ``rst_n`` and whose acknowledge had not yet reached ``apb_pclk`` arms
-once more after the reset. ERR_FIRST keeps the lowest bank when several banks
+write to ERR_CLEAR that completes too soon after the last one that acted
+(Interface, Control registers). An arm that a FILL used just before ``rst_n``
+and whose acknowledge had not yet reached ``apb_pclk`` arms once more after
+the reset. ERR_FIRST keeps the lowest bank when several banks
 report in the cycle that it captures, and from version 1.1 it captures only
 while its valid bit is clear. ``apb_pslverr`` is high for every address other than the
 six register addresses. Read data is registered in each cycle of a transfer
