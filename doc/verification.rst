@@ -80,10 +80,12 @@ Each run is one plusargs entry. The sign-off command adds
 ====================================== ======================================================================= ==========================================
 Plusargs                               Covers                                                                  Pass criterion
 ====================================== ======================================================================= ==========================================
-``+test=workload``                     Warm-up, then one lookup a cycle on every port, the k-th of port p to   all checks, ``lookups_per_kcycle`` at
-                                       bank (p + k) mod 8, all hits, counted over 1,000 cycles; the same with  least 7,900, ``hit_latency_max`` at most
-                                       random banks; a lone hit on every port and bank. Prints the three       11
-                                       figures.
+``+test=workload``                     Warm-up, then one lookup a cycle on every port, the k-th of port p to   all checks, ``lookups_per_kcycle`` and
+                                       bank (p + k) mod the bank count, all hits, counted over 1,000 cycles;   ``lookups_per_kcycle_own_bank`` at least
+                                       the same with random banks; the same with port p on bank p alone, for   7,900 with eight banks and 3,950 with
+                                       every port below the bank count; bursts of 3 and then 6 hits from an    four, every burst hit within 11 cycles
+                                       idle port to an idle bank; a lone hit on every port and bank. Prints    of its transfer, ``hit_latency_max`` at
+                                       the four figures.                                                       most 11
 ``+test=fills``                        PLRU of every set of banks 0 and 1; every FA entry of every bank,       all checks, exact fill responses and
                                        private and global, looked up from two ASIDs; whole cluster, mixed      page_valid of the later hits, walk counts
                                        dirty with a store to a clean page, mixed global across two ASIDs, a    of the coalesced misses, ERR_COUNT 0,
@@ -383,3 +385,93 @@ first report and keeps the second. That step fell at offset -6. The way
 field of ERR_FIRST, saturation and a second ERR_CLEAR during a clear are
 checked as in 1.0. The new cases run in the ``parity`` run alone, with the
 banks drawn from its seed.
+
+Release 1.2
+-----------
+
+In release 1.1 a bank never granted the port that it had granted in the
+previous cycle, so a port's lookups to one bank ran at half rate and its hits
+queued behind each other. Release 1.2 lets such a port compete again when it
+holds another entry for that bank. The testbench changes of release 1.2 are
+the patch ``eco/tb_1_2.patch``, which make applies after ``eco/tb.patch`` and
+the two RTL patches. The reference model is unchanged. The patch adds two
+cases to the ``workload`` run, so the bench keeps its twelve runs:
+
+============================= ==========================================================================
+Case                          Checks
+============================= ==========================================================================
+ports on banks of their own   Port p offers a hit to bank p in every cycle, for every port below the
+                              bank count, counted over 1,000 cycles after 300 of warm-up like the other
+                              windows. ``lookups_per_kcycle_own_bank`` is at least 7,900 with eight
+                              banks and 3,950 with four, and no hit of this traffic takes more than 11
+                              cycles.
+bursts                        With the block idle, ports 0, 2, 5 and 7 each offer 3 and then 6 hits to
+                              bank 3p modulo the bank count, in consecutive cycles. The lookups of a
+                              burst must be transferred on consecutive edges, and every hit must be
+                              answered within 11 cycles of its transfer.
+============================= ==========================================================================
+
+``hit_latency_max`` now covers the hits of both cases as well as the spread
+and the lone hits. The bound on ``lookups_per_kcycle`` follows the bank count
+in the same way as the new one. With four banks the spread puts two ports on
+each bank, so its hits wait for each other and are left out of
+``hit_latency_max``. The bursts are three and six long because the first two
+hits of a burst are answered within 11 cycles on the 1.1 RTL too.
+
+The bench reads the bank count from the ID register. Its instance of ``stlb``
+passes no parameter in the default build, because the gate-level netlist has
+none. Defining ``STLB_TB_NUM_BANKS`` passes its value as ``NUM_BANKS``. The
+four-bank bench was built and run from a copy of the sources with the four
+patches applied, as make builds them, with::
+
+  verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module stlb_tb \
+    +define+STLB_TB_NUM_BANKS=4 rtl/stlb_pkg.sv $(ls rtl/*.sv | grep -v pkg) \
+    tb/models/fakeram_256x64.sv tb/models/asap7_cells.sv model/stlb_ref.sv \
+    tb/stlb_walker.sv tb/stlb_apb_master.sv tb/stlb_tb.sv
+  obj_dir/Vstlb_tb +test=workload +period_ns=0.909
+
+The simulator was given the same files and ``+define+STLB_TB_NUM_BANKS=4``.
+
+The patched bench was run in the simulator on the 1.1 RTL and on the patched
+RTL, with eight and with four banks:
+
+=============================== ============ ============ ============ ============
+Figure                          1.1, 8 banks 1.2, 8 banks 1.1, 4 banks 1.2, 4 banks
+=============================== ============ ============ ============ ============
+``lookups_per_kcycle``          8000         8000         4000         4000
+``lookups_per_kcycle_random``   5801         5886         3597         3620
+``lookups_per_kcycle_own_bank`` 4000         8000         2000         4000
+``hit_latency_max``             17           10           17           10
+``cycles``                      5571         5532         5070         5037
+Last line                       11 errors    BENCH PASS   11 errors    BENCH PASS
+=============================== ============ ============ ============ ============
+
+On the 1.1 RTL the workload run fails. Its first failing lines with eight
+banks were::
+
+  BENCH FAIL: lookups_per_kcycle_own_bank 4000, below 7900 (cycle 4480, time 4072165)
+  BENCH FAIL: hit latency of ports streaming to banks of their own 17, above 11 (cycle 4480, time 4072165)
+  BENCH FAIL: burst of 3 hits from port 0 to bank 0: latencies 10 11 12, above 11 (cycle 4497, time 4087618)
+  BENCH FAIL: burst of 6 hits from port 0 to bank 0: latencies 10 11 12 13 14 15, above 11 (cycle 4520, time 4108525)
+
+and with four banks::
+
+  BENCH FAIL: lookups_per_kcycle_own_bank 2000, below 3950 (cycle 4396, time 3995809)
+  BENCH FAIL: hit latency of ports streaming to banks of their own 17, above 11 (cycle 4396, time 3995809)
+  BENCH FAIL: burst of 3 hits from port 0 to bank 0: latencies 10 11 12, above 11 (cycle 4413, time 4011262)
+  BENCH FAIL: burst of 6 hits from port 0 to bank 0: latencies 10 11 12 13 14 15, above 11 (cycle 4436, time 4032169)
+
+Every burst failed in the same way, and ``hit_latency_max 17, above 11`` was
+the eleventh error of each run. Built in Verilator as the sign-off command
+builds the bench, the eight-bank run on the 1.1 RTL stops at the first of
+these lines. The bursts were transferred on consecutive edges on both RTLs.
+
+On the patched RTL the workload run passes with eight and with four banks,
+in the simulator and in Verilator, and no hit of the new cases took more
+than 10 cycles. With eight banks the other eleven runs
+of the bench pass in the simulator, and all twelve runs pass in Verilator
+(22 s one after another). The other eleven runs also pass with four banks in
+the simulator. The workload run grew from 4,091 to 5,532 cycles.
+
+Not covered: a port whose lookups alternate between two banks, and a port
+streaming to its own bank while other ports contend for that bank.
