@@ -4,14 +4,14 @@ THREADS ?= 8
 
 include tools/tools.mk
 include flow/bank.mk
+include flow/source.mk
 include flow/top.mk
-include flow/eco.mk
 -include model/murphi/model.mk
 include flow/checks.mk
 include flow/flat.mk
 include flow/views.mk
 
-.PHONY: all synth place function-bank function-top function-eco layout-bank layout-top routing-top ci clean
+.PHONY: all synth place function-bank function-top layout-bank layout-top routing-top ci clean
 
 all: place
 
@@ -21,13 +21,9 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function-bank:
 	$(SIGNOFF) run signoff/stlb_bank.toml --only $(FUNCTION_CHECKS) -j 3 --out $(BUILD)/ci/stlb_bank.function
 
-function-top:
+# the top's design description and testbench are the patched copies
+function-top: $(SRC)/stamp
 	$(SIGNOFF) run signoff/stlb.toml --only $(FUNCTION_CHECKS) -j 3 --out $(BUILD)/ci/stlb.function
-
-# the patched design and testbench of release 1.1
-ECO_FUNCTION_CHECKS ?= lock,design,bench
-function-eco: $(ECO_SRC)/stamp
-	$(SIGNOFF) run signoff/stlb_eco.toml --only $(ECO_FUNCTION_CHECKS) -j 2 --out $(BUILD)/ci/stlb-eco.function
 
 # sign-off's checks of the routed layouts: legal placement and macros, supplies, routing and slack.
 # The constraints' checks run in the early runs of both levels.
@@ -56,7 +52,7 @@ CI_JOBS ?= 6
 CI_STEPS = function-top function-bank xcheck \
 	bank-gds bank-netlist bank-views bank-check bank-early bank-equiv layout-bank scan-check-bank \
 	top-gds routing-top layout-top top-early flat-timing top-netlist top-check top-equiv top-clock-check scan-check-top \
-	slvt-check util-check function-eco eco-gds eco-equiv eco-floorplan-check
+	slvt-check util-check
 ci_result = $(CI)/steps/$(1).result
 
 # shell lines that make a target and set result to PASS, OPEN or FAIL:
@@ -81,8 +77,6 @@ $(call ci_result,top-gds): $(call ci_result,bank-views)
 $(foreach step,top-netlist top-check top-early top-clock-check layout-top routing-top flat-timing slvt-check util-check,\
 	$(call ci_result,$(step))): $(call ci_result,top-gds)
 $(foreach step,top-equiv scan-check-top,$(call ci_result,$(step))): $(call ci_result,top-netlist) $(call ci_result,bank-netlist)
-$(call ci_result,eco-gds): $(call ci_result,top-gds)
-$(foreach step,eco-equiv eco-floorplan-check,$(call ci_result,$(step))): $(call ci_result,eco-gds)
 
 ci:
 	@rm -rf $(CI)/steps; mkdir -p $(CI)/steps
@@ -98,21 +92,20 @@ ci:
 	echo "$$pass passed, $$fail failed"; echo "open (listed in signoff/pending): $$open"; \
 	test $$fail -eq 0
 
-# Sign-off from a clean checkout, for release 1.1. The bank is built to GDS with its views, and its
+# Sign-off from a clean checkout, for release 1.2. The bank is built to GDS with its views, and its
 # whole sign-off run is recorded first, since the top's levels check reads its report under
 # $(SIGNOFF_OUT). The content hashes of the bank's GDS, LEF and Liberty are kept with its run, and
-# the top's run must find the same files. The 1.0 top is built to GDS and compared with the 1.0
-# release, then the ECO of 1.1 is made on it and its whole sign-off run is recorded. The project's
-# own checks follow on the ECO's layout. One line a check; the target fails on any failure. The
-# 1.0 top's whole run stays a target of its own (signoff-top).
+# the top's run must find the same files. The top is built to GDS from the patched sources and its
+# whole sign-off run is recorded, then the project's own checks follow on its layout. One line a
+# check; the target fails on any failure.
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS = --record -j $(SIGNOFF_JOBS)
 SIGNOFF_OWN_CHECKS = bank-check top-check scan-check-bank scan-check-top xcheck flat-timing top-clock-check \
-	slvt-check util-check
+	slvt-check util-check same-as-1.0
 BANK_SIGNED_FILES = $(BANK)/finish/$(BANK_TOP).gds $(BANK)/views/$(BANK_TOP).lef \
 	$(foreach corner,$(BANK_VIEW_CORNERS),$(BANK)/views/$(BANK_TOP)_$(corner).lib)
-.PHONY: signoff signoff-bank signoff-top signoff-own bank-unchanged
+.PHONY: signoff signoff-bank signoff-top signoff-own bank-unchanged same-as-1.0
 
 # The views come from a make of their own, which finds the routed bank; in the same make as the
 # bank's layout they would be taken from its placement.
@@ -128,8 +121,17 @@ signoff-bank:
 bank-unchanged:
 	@sha256sum --quiet -c $(SIGNOFF_OUT)/$(BANK_TOP).sha256 && echo "bank unchanged since its sign-off"
 
+# The bank of release 1.2 is the bank of 1.0: its GDS, abstract and Liberty against the content
+# digests of the 1.0 release run (runs/release_1_0.sha256, whose top lines belong to the 1.0 top).
+RELEASE_1_0_HASHES = runs/release_1_0.sha256
+same-as-1.0:
+	@mkdir -p $(SIGNOFF_OUT)
+	grep -F ' $(BANK)/' $(RELEASE_1_0_HASHES) > $(SIGNOFF_OUT)/bank_1_0.sha256
+	test $$(wc -l < $(SIGNOFF_OUT)/bank_1_0.sha256) -eq $(words $(BANK_SIGNED_FILES))
+	$(PYTHON) flow/same_content.py check $(SIGNOFF_OUT)/bank_1_0.sha256
+
 signoff-top: bank-unchanged
-	$(MAKE) --no-print-directory top-gds
+	$(MAKE) --no-print-directory source top-gds
 	$(SIGNOFF) run signoff/stlb.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP_TOP) \
 	  > $(SIGNOFF_OUT)/$(TOP_TOP).log 2>&1; status=$$?; grep -v '^ *note:' $(SIGNOFF_OUT)/$(TOP_TOP).log; exit $$status
 
@@ -142,14 +144,13 @@ signoff-own:
 	done; exit $$failed
 
 signoff:
-	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/own.results $(SIGNOFF_OUT)/eco/own.results
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/own.results
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-bank || status=1; \
-	$(MAKE) --no-print-directory top-gds || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory eco-own || status=1; \
-	echo "== summary"; grep -h '^SIGNOFF\|^[A-Z]* ' $(SIGNOFF_OUT)/$(BANK_TOP).log $(SIGNOFF_OUT)/$(TOP_TOP)-eco.log \
-	  | grep -v '^PASS\|^N/A' ; cat $(SIGNOFF_OUT)/eco/own.results; exit $$status
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	echo "== summary"; grep -h '^SIGNOFF\|^[A-Z]* ' $(SIGNOFF_OUT)/$(BANK_TOP).log $(SIGNOFF_OUT)/$(TOP_TOP).log \
+	  | grep -v '^PASS\|^N/A' ; cat $(SIGNOFF_OUT)/own.results; exit $$status
 
 # Release bars, after make signoff and on its build: sign-off compares the figures with the
 # record, so these runs record nothing, and an open item fails them.
@@ -168,8 +169,8 @@ release-top: bank-unchanged
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory release-bank || status=1; \
-	$(MAKE) --no-print-directory release-eco || status=1; \
-	echo "== release"; grep -h '^SIGNOFF' $(RELEASE_OUT)/$(BANK_TOP).log $(RELEASE_OUT)/$(TOP_TOP)-eco.log; exit $$status
+	$(MAKE) --no-print-directory release-top || status=1; \
+	echo "== release"; grep -h '^SIGNOFF' $(RELEASE_OUT)/$(BANK_TOP).log $(RELEASE_OUT)/$(TOP_TOP).log; exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

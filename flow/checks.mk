@@ -61,7 +61,7 @@ scan-check-top: $(CHECKS)/scan/cells.v
 
 # four-state run of the RTL: every ready, valid, done and error output known from the release of
 # both resets on, through the initialization sweep and light traffic
-XCHECK_RTL ?= $(TOP_RTL) $(filter-out $(TOP_RTL),$(BANK_RTL))
+XCHECK_RTL ?= $(TOP_RTL) $(filter-out $(TOP_SOURCE_RTL),$(BANK_RTL))
 XCHECK_FILES = $(XCHECK_RTL) tb/models/asap7_cells.sv tb/models/fakeram_256x64.sv tb/xcheck/stlb_xcheck_tb.sv
 XCHECK_SEED ?= 1
 

@@ -1,5 +1,7 @@
-# Release 1.1: the error log keeps its first report, made as an ECO on the routed 1.0 top. The 1.0
-# sources stay as they are. The RTL patch and the testbench patch (with the reference model) are
+# Release 1.1: the error log keeps its first report, made as an ECO on the routed 1.0 top. Release
+# 1.2 builds a new top from patched sources, so this file is no longer included by the Makefile;
+# it runs at commit 339481b, with signoff/stlb_eco.toml and flow/eco/. The 1.0 sources stay as
+# they are. The RTL patch and the testbench patch (with the reference model) are
 # applied to copies under $(ECO)/src, whose design description names the copies.
 ECO = $(BUILD)/eco
 ECO_SRC = $(ECO)/src

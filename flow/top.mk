@@ -1,7 +1,10 @@
 TOP_TOP = stlb
 
-# the bank's own module is read only for its ports, as a box timed by its model
-TOP_RTL = rtl/stlb_pkg.sv $(sort $(filter-out rtl/stlb_pkg.sv rtl/stlb_bank_%.sv rtl/stlb_sram.sv,$(wildcard rtl/*.sv)))
+# the bank's own module is read only for its ports, as a box timed by its model. The top is
+# synthesized from the patched copies of these sources (flow/source.mk).
+TOP_SOURCE_RTL = rtl/stlb_pkg.sv $(sort $(filter-out rtl/stlb_pkg.sv rtl/stlb_bank_%.sv rtl/stlb_sram.sv,$(wildcard rtl/*.sv)))
+TOP_RTL = $(patsubst rtl/%,$(SRC)/rtl/%,$(TOP_SOURCE_RTL))
+$(TOP_RTL): $(SRC)/stamp ;
 TOP_SDC = constraints/stlb.func.sdc
 TOP_TOP_LAYER = M7
 TOP_SCAN_CHAINS = 16
@@ -114,9 +117,10 @@ top_floorplan_check = CHECK_DEF=$(1) CHECK_STAGE=$(2) BANK_LEF=$(TOP_BANK_LEF) \
 	TOP_LAYER=$(TOP_TOP_LAYER) SCAN_CHAINS=$(TOP_SCAN_CHAINS) PORT_STAGE_PATTERN='$(TOP_PORT_STAGE_PATTERN)' \
 	$(OPENROAD) -no_init -exit flow/check_floorplan_top.tcl
 
-# floorplan and scan targets, after the floorplan and after placement
-top-check: $(TOP)/floorplan/$(TOP_TOP).def $(TOP)/place/$(TOP_TOP).def
-	for stage in floorplan place; do \
+# floorplan and scan targets, after the floorplan, after placement and on the finished layout,
+# where the port-stage rule, a placement rule, is not applied
+top-check: $(TOP)/floorplan/$(TOP_TOP).def $(TOP)/place/$(TOP_TOP).def $(TOP)/finish/$(TOP_TOP).def
+	for stage in floorplan place finish; do \
 	  $(call top_floorplan_check,$(TOP)/$$stage/$(TOP_TOP).def,$$stage) || exit 1; \
 	done
 

@@ -4,8 +4,8 @@ VIEW_WORK = $(VIEWS)/work
 VIEW_MODES = func shift
 VIEW_CORNERS = $(BANK_VIEW_CORNERS)
 
-# release 1.1: the top's views come from the ECO's finished database, the bank's are those of 1.0
-VIEW_TOP ?= $(ECO)/finish
+# the top's views come from its finished database, the bank's are those of 1.0
+VIEW_TOP ?= $(TOP)/finish
 
 BANK_VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BANK_TOP)_$(corner).lib)
 BANK_VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BANK_TOP)_$(corner).spef)

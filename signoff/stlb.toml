@@ -1,5 +1,5 @@
 include = "signoff/stlb.limits.toml"
-design = "design.json"
+design = "build/src/design.json"
 
 [files]
 synth = "build/top/synth/stlb.v"
