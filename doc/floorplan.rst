@@ -100,13 +100,14 @@ those estimates, by up to 40 ps, so a scripted ECO on the routed database
 plans each bank again on extracted wires (``flow/top/eco_plan.tcl``): one
 buffer more or one fewer at its pin while that brings its mean nearer the
 top's, summed over SS and FF, then more where a bank's SRAMs would be clocked
-more than 100 ps before the latest sink of either level. The ECO stage
+more than the skew goal before the latest sink of either level. The goal is
+115 ps, the skew limit less 5 ps. The ECO stage
 (``flow/top/eco.tcl``) makes those changes within an incremental route. One
 buffer moves a bank by about 24 ps at SS and 14 ps at FF, so a single bank
 stays up to 12 ps from the top's mean, while the mean over the eight banks
-falls within 2 ps of it. The remaining 20 ps of the skew limit cover the
-repair that follows and the difference between the flow's extraction and
-sign-off's.
+falls within 2 ps of it. The 5 ps left of the skew limit cover the ECO's own
+routing and the difference between the flow's extraction and sign-off's. The
+repair that follows changes no clock net.
 
 In shift mode both clocks come from one shift clock, so the crossings and the
 scan steps between ``clk`` and ``apb_pclk`` registers have a hold check. A

@@ -7,9 +7,9 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 # and the top's own timing count port budgets from the same mean. The effect of one buffer is
 # measured by a trial at each pin, which this session does not keep; the ECO stage then makes the
 # planned change within an incremental route. Banks whose first sink then comes more than the skew
-# goal before the latest sink of either level get more. The goal keeps 10 ps of the
-# specification's limit in hand for the ECO's own routing, since the repair after it changes no
-# clock net.
+# goal before the latest sink of either level get more. The goal is the specification's limit
+# less 5 ps, which are kept in hand for the ECO's own routing and the difference between this
+# extraction and sign-off's, since the repair after it changes no clock net.
 set skew_goal [expr {$::env(CLOCK_SKEW_LIMIT) - 5.0}]
 set delay_cell BUFx4_ASAP7_75t_L
 set corners {SS FF}
