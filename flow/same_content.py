@@ -58,10 +58,11 @@ def main():
                 print(f"{path}: FAILED, {error}")
                 failed += 1
                 continue
-            checked += 1
             if found != expected:
                 print(f"{path}: FAILED, content differs")
                 failed += 1
+                continue
+            checked += 1
     if failed or not checked:
         sys.exit(f"{failed} of {checked + failed} files differ from {sys.argv[2]}")
     print(f"{checked} files with the content of {sys.argv[2]}")
