@@ -230,27 +230,25 @@ Flat arrivals of the release
 ----------------------------
 
 The tables below are written by ``flow/flat/table.tcl`` in ``make
-flat-timing``, run by ``make signoff`` of the release (record Closure runs,
-Release run) on the top of commit 44586f5 with the bank signed off in the
-same clone. The one-commit ``make signoff`` of 1.0 (commit 888b406, record
-Closure runs, One commit: make signoff and release of 888b406) wrote the
-same 62 report files, byte for byte, this table among them. They are
-counted as above. A group marked ``shift`` binds no path in that mode
-(Modes), and its figure is given for reference.
+flat-timing``, run by the ``make signoff`` of release 1.2 in a clean clone
+of commit fe442db (record Release 1.2: a port's lookups to one bank), on the
+top of that release with the 1.0 bank. They are counted as above. A group
+marked ``shift`` binds no path in that mode (Modes), and its figure is given
+for reference.
 
 Largest figures at SS, ``func``, in ps:
 
 ============ =========== =========== ====== ====== ====== ====== ====== ====== ====== ====== ==========================
 Group        First       Second      W4     W3     W2     W1     E1     E2     E3     E4     Worst pin
 ============ =========== =========== ====== ====== ====== ====== ====== ====== ====== ====== ==========================
-``req_*``    450         570         505    505    408    200    283    510    542    541    E3 req_va[18]
-``cfg_*``    450         570         399    387    300    263    337    455    519    532    E4 cfg_parity_en
-``rst_n``    450         570         402    394    300    144    262    416    494    503    E4 rst_n
+``req_*``    450         570         506    470    391    195    284    488    514    525    E4 req_asid[15]
+``cfg_*``    450         570         467    459    377    282    337    425    513    520    E4 cfg_parity_en
+``rst_n``    450         570         414    406    305    223    269    400    484    492    E4 rst_n
 ``scan_en``  shift       shift       -      -      -      -      -      -      -      -
-``scan_in``  shift       shift       582    601    632    258    172    109    368    116    W2 scan_in[0]
-``rsp_*``    410         650         560    583    447    188    216    320    509    551    W3 rsp_frame[2]
-``err_*``    410         650         524    402    292    168    180    294    425    445    W4 err_valid
-``scan_out`` shift       shift       270    184    87     156    209    162    122    107    W4 scan_out[0]
+``scan_in``  shift       shift       587    572    135    258    106    93     94     120    W4 scan_in[1]
+``rsp_*``    410         650         553    555    455    184    172    372    482    533    W3 rsp_frame[9]
+``err_*``    410         650         518    433    422    140    159    357    483    443    W4 err_valid
+``scan_out`` shift       shift       155    126    133    113    242    186    131    128    E1 scan_out[0]
 ============ =========== =========== ====== ====== ====== ====== ====== ====== ====== ====== ==========================
 
 Smallest figures at FF, ``func``, in ps:
@@ -258,14 +256,14 @@ Smallest figures at FF, ``func``, in ps:
 ============ =========== =========== ====== ====== ====== ====== ====== ====== ====== ====== ==========================
 Group        First       Second      W4     W3     W2     W1     E1     E2     E3     E4     Worst pin
 ============ =========== =========== ====== ====== ====== ====== ====== ====== ====== ====== ==========================
-``req_*``    0           -10         23     79     31     43     61     33     28     46     W4 req_op[2]
-``cfg_*``    0           -10         21     50     100    84     86     173    224    231    W4 cfg_parity_en
-``rst_n``    0           -10         194    192    134    66     121    209    250    253    W1 rst_n
+``req_*``    0           -10         30     28     53     35     43     38     22     37     E3 req_op[2]
+``cfg_*``    0           -10         61     53     116    59     110    196    243    246    W3 cfg_parity_en
+``rst_n``    0           -10         184    180    129    89     115    194    240    243    W1 rst_n
 ``scan_en``  shift       shift       -      -      -      -      -      -      -      -
-``scan_in``  shift       shift       54     67     62     133    56     49     48     43     E4 scan_in[0]
-``rsp_*``    0           20          190    178    89     53     54     64     57     58     W1 rsp_frame[11]
-``err_*``    0           20          255    177    79     61     59     150    180    213    E1 err_valid
-``scan_out`` shift       shift       88     110    47     65     106    86     63     52     W2 scan_out[0]
+``scan_in``  shift       shift       54     49     65     109    35     54     39     46     E1 scan_in[0]
+``rsp_*``    0           20          208    172    78     48     46     65     52     61     E1 rsp_frame[24]
+``err_*``    0           20          261    186    121    56     55     128    152    218    E1 err_way[0]
+``scan_out`` shift       shift       87     65     49     50     89     85     61     59     W2 scan_out[0]
 ============ =========== =========== ====== ====== ====== ====== ====== ====== ====== ====== ==========================
 
 Largest figures at SS, ``shift``, in ps:
@@ -273,14 +271,14 @@ Largest figures at SS, ``shift``, in ps:
 ============ =========== =========== ====== ====== ====== ====== ====== ====== ====== ====== ==========================
 Group        First       Second      W4     W3     W2     W1     E1     E2     E3     E4     Worst pin
 ============ =========== =========== ====== ====== ====== ====== ====== ====== ====== ====== ==========================
-``req_*``    4000        4000        505    505    408    200    283    510    542    541    E3 req_va[18]
-``cfg_*``    4000        4000        399    387    300    263    337    455    519    532    E4 cfg_parity_en
-``rst_n``    4000        4000        402    394    300    144    262    416    494    503    E4 rst_n
-``scan_en``  -           5000        4074   4119   4245   4358   4447   4562   4662   4706   E4 scan_en
-``scan_in``  4000        5000        4132   4151   4182   258    172    109    368    116    W2 scan_in[0]
-``rsp_*``    4000        4000        560    583    447    188    216    320    509    551    W3 rsp_frame[2]
-``err_*``    4000        4000        524    402    292    168    180    294    425    445    W4 err_valid
-``scan_out`` 4000        4000        270    184    87     156    209    162    122    107    W4 scan_out[0]
+``req_*``    4000        4000        506    470    391    195    284    488    514    525    E4 req_asid[15]
+``cfg_*``    4000        4000        467    459    377    282    337    425    513    520    E4 cfg_parity_en
+``rst_n``    4000        4000        414    406    305    223    269    400    484    492    E4 rst_n
+``scan_en``  -           5000        4119   4174   4280   4426   4530   4628   4711   4749   E4 scan_en
+``scan_in``  4000        5000        4137   4122   135    258    106    93     94     120    W4 scan_in[1]
+``rsp_*``    4000        4000        553    555    455    184    172    372    482    533    W3 rsp_frame[9]
+``err_*``    4000        4000        518    433    422    140    159    357    483    443    W4 err_valid
+``scan_out`` 4000        4000        155    126    133    113    242    186    131    128    E1 scan_out[0]
 ============ =========== =========== ====== ====== ====== ====== ====== ====== ====== ====== ==========================
 
 Smallest figures at FF, ``shift``, in ps:
@@ -288,20 +286,20 @@ Smallest figures at FF, ``shift``, in ps:
 ============ =========== =========== ====== ====== ====== ====== ====== ====== ====== ====== ==========================
 Group        First       Second      W4     W3     W2     W1     E1     E2     E3     E4     Worst pin
 ============ =========== =========== ====== ====== ====== ====== ====== ====== ====== ====== ==========================
-``req_*``    0           0           23     79     31     43     61     33     28     46     W4 req_op[2]
-``cfg_*``    0           0           21     50     100    84     86     173    224    231    W4 cfg_parity_en
-``rst_n``    0           0           194    192    134    66     121    209    250    253    W1 rst_n
-``scan_en``  -           0           27     58     142    226    287    356    414    436    W4 scan_en
-``scan_in``  0           0           54     67     62     133    56     49     48     43     E4 scan_in[0]
-``rsp_*``    0           0           190    178    89     53     54     64     57     58     W1 rsp_frame[11]
-``err_*``    0           0           255    177    79     61     59     150    180    213    E1 err_valid
-``scan_out`` 0           0           88     110    47     65     106    86     63     52     W2 scan_out[0]
+``req_*``    0           0           30     28     53     35     43     38     22     37     E3 req_op[2]
+``cfg_*``    0           0           61     53     116    59     110    196    243    246    W3 cfg_parity_en
+``rst_n``    0           0           184    180    129    89     115    194    240    243    W1 rst_n
+``scan_en``  -           0           47     84     159    261    327    390    435    453    W4 scan_en
+``scan_in``  0           0           54     49     65     109    35     54     39     46     E1 scan_in[0]
+``rsp_*``    0           0           208    172    78     48     46     65     52     61     E1 rsp_frame[24]
+``err_*``    0           0           261    186    121    56     55     128    152    218    E1 err_way[0]
+``scan_out`` 0           0           87     65     49     50     89     85     61     59     W2 scan_out[0]
 ============ =========== =========== ====== ====== ====== ====== ====== ====== ====== ====== ==========================
 
 Every figure lies within the second version.
 
-The ``scan_in`` figures of W4 to W2 in ``shift`` belong to chains that start
-at the bank, behind the top's own ``scan_in`` port at 4000 ps.
+The ``scan_in`` figures of W4 and W3 in ``shift`` belong to chains that
+start at the bank, behind the top's own ``scan_in`` port at 4000 ps.
 
 The layout of the recorded sign-off run of commit 3bb5abb, whose flow held
 every pin to 180 ps of slew, gave figures outside the second version on

@@ -101,13 +101,17 @@ plans each bank again on extracted wires (``flow/top/eco_plan.tcl``): one
 buffer more or one fewer at its pin while that brings its mean nearer the
 top's, summed over SS and FF, then more where a bank's SRAMs would be clocked
 more than the skew goal before the latest sink of either level. The goal is
-115 ps, the skew limit less 5 ps. The ECO stage
-(``flow/top/eco.tcl``) makes those changes within an incremental route. One
-buffer moves a bank by about 24 ps at SS and 14 ps at FF, so a single bank
-stays up to 12 ps from the top's mean, while the mean over the eight banks
-falls within 2 ps of it. The 5 ps left of the skew limit cover the ECO's own
-routing and the difference between the flow's extraction and sign-off's. The
-repair that follows changes no clock net.
+115 ps, the skew limit less 5 ps. The ECO stage (``flow/top/eco.tcl``) makes
+those changes within an incremental route. One buffer moves a bank by about 24
+ps at SS and 14 ps at FF. In the top of release 1.0 a single bank stayed up to
+12 ps from the top's mean, and the mean over the eight banks within 2 ps of
+it. In the top of release 1.2 the top's registers spread from 448 to 532 ps at
+SS, so the goal kept every bank at its planned chain but bank 5, which took
+one more buffer, and the banks' means lie 6 to 23 ps after the top's at SS and
+4 to 30 ps at FF. Flat timing and the port budgets pass with them. The 5 ps
+left of the skew limit cover the ECO's own routing and the difference between
+the flow's extraction and sign-off's. The repair that follows changes no clock
+net.
 
 In shift mode both clocks come from one shift clock, so the crossings and the
 scan steps between ``clk`` and ``apb_pclk`` registers have a hold check. A
@@ -234,7 +238,7 @@ routing, so it was not taken; the cause was not traced. The
 analysis script is not part of the project, and no project check repeats it.
 Sign-off's whole run of the release read 1.89% on VDD and 1.53% on VSS, at
 the middle of E1 (594.7, 67.77 um), as the analysis did (record Closure runs,
-Release run).
+Release run), and so did that of release 1.2.
 
 Scan
 ----

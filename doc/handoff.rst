@@ -12,8 +12,8 @@ that file rather than writing another.
 Views
 -----
 
-The finished databases are ``build/bank/finish/stlb_bank.odb`` and, from
-release 1.1, the ECO's ``build/eco/finish/stlb.odb`` (below). The make target in the table is the one whose
+The finished databases are ``build/bank/finish/stlb_bank.odb`` and
+``build/top/finish/stlb.odb``. The make target in the table is the one whose
 rule writes the file, and ``make views`` reaches each of them.
 
 ======================================== ============= ======================================== ===========================
@@ -25,12 +25,12 @@ File                                     Target        Written by               
 ``stlb_bank.v``                          bank-netlist  ``flow/bank/netlist.tcl``                bank, finish stage
 ``stlb_bank_SS.spef`` (also TT, FF)      views         ``flow/flat/extract.tcl``                bank, finish stage
 ``stlb_bank.func.sdc``, ``.shift.sdc``   views         ``flow/views/sdc.tcl``                   bank, finish stage
-``stlb.lef``                             views         ``flow/views/abstract.tcl``              ECO, finish stage
-``stlb.gds``                             eco-gds       KLayout, with ``stlb_bank.gds`` merged   ECO, finish stage
-``stlb_SS.lib`` (also TT, FF)            views         ``flow/bank/views.tcl``                  ECO, finish stage
-``stlb.v``                               eco-netlist   ``flow/top/netlist.tcl``                 ECO, finish stage
-``stlb_SS.spef`` (also TT, FF)           views         ``flow/flat/extract.tcl``                ECO, finish stage
-``stlb.func.sdc``, ``.shift.sdc``        views         ``flow/views/sdc.tcl``                   ECO, finish stage
+``stlb.lef``                             views         ``flow/views/abstract.tcl``              top, finish stage
+``stlb.gds``                             top-gds       KLayout, with ``stlb_bank.gds`` merged   top, finish stage
+``stlb_SS.lib`` (also TT, FF)            views         ``flow/bank/views.tcl``                  top, finish stage
+``stlb.v``                               top-netlist   ``flow/top/netlist.tcl``                 top, finish stage
+``stlb_SS.spef`` (also TT, FF)           views         ``flow/flat/extract.tcl``                top, finish stage
+``stlb.func.sdc``, ``.shift.sdc``        views         ``flow/views/sdc.tcl``                   top, finish stage
 ======================================== ============= ======================================== ===========================
 
 The bank's abstract and Liberty are the files that the top was built and
@@ -103,24 +103,22 @@ calls no script of the sign-off installation. The driving cell is written
 without its library, so that each corner's session takes the cell from the
 library of that corner. A second session reads the written file alone, and the target fails
 unless it gives the same worst and total slack at every corner and the same
-untimed ports. On the final layouts of both levels (the build named in the
+untimed ports. On the layouts of release 1.2 (the build named in the
 comparison below) both sessions gave, in ps:
 
 =================== ======= ======= ======= ======= ======= =======
 File                Setup   Setup   Setup   Hold    Hold    Hold
                     SS      TT      FF      SS      TT      FF
 =================== ======= ======= ======= ======= ======= =======
-stlb_bank.func.sdc  31.1    93.2    128.9   26.5    15.0    7.1
-stlb_bank.shift.sdc 4662.2  4748.1  4791.0  26.5    15.0    8.6
-stlb.func.sdc       10.3    153.5   210.3   12.4    10.3    7.0
-stlb.shift.sdc      3785.2  4292.9  4567.2  -41.1   -26.7   -18.0
+stlb_bank.func.sdc  77.3    127.1   154.3   23.9    13.0    7.4
+stlb_bank.shift.sdc 4637.1  4736.4  4783.5  23.9    13.0    7.4
+stlb.func.sdc       1.6     160.1   202.3   17.2    13.2    10.0
+stlb.shift.sdc      3632.3  4185.6  4496.7  17.2    13.2    10.0
 =================== ======= ======= ======= ======= ======= =======
 
 The bank's functional file holds the second budget version (Port budgets of
 the bank, Second version), and the top's shift file times ``scan_en`` as
-data. Both files were changed after that layout was built, and the layout
-was not built again with them, so the top's shift hold figures are those of
-the old layout under the new constraints. Besides the 214 unread
+data. Besides the 214 unread
 inputs, the top's functional file leaves ``scan_en`` untimed, and
 ``rst_n``, ``apb_presetn`` and ``scan_in[0]`` without a hold check. Its shift
 file leaves the two resets without a hold check, which their constraints
@@ -170,6 +168,22 @@ late clock to output at SS) and 0.7 ps at the top (``apb_prdata[0]``, late
 clock to output at TT). A first run that read the models without derates put
 the clock-to-output figures 16 to 35 ps away from the layouts, which set the
 5 ps bound.
+
+Release 1.2
+-----------
+
+Release 1.2 hands over the top's views from its new layout, built from the
+patched sources (record Release 1.2: a port's lookups to one bank), so every
+``stlb`` view differs from 1.1's. The bank's views are those of 1.0: the
+bank's GDS, abstract and Liberty carry the 1.0 release's content digests
+(``make same-as-1.0``), and its netlist, SPEF and constraints are written
+from the same finished database. The 1.2 views are ``make views`` on a
+working build whose top and bank DEFs are byte for byte those of the ``make
+signoff`` of commit fe442db, and ``make views-compare`` on them passed with
+15 ports of the bank and 30 of the top at each corner: the largest
+difference, model less layout, is 0.4 ps in the bank (``err_valid``, late
+clock to output at SS) and 0.8 ps at the top (``fill_ready``, late clock to
+output at SS). The constraint figures above come from that views run.
 
 Release 1.1
 -----------

@@ -9,8 +9,8 @@ clocking and power, Strip). The ports and their protocols are defined in the
 Interface document and are not repeated here. This document gives what the
 chip must provide around the block, and which hand-off view carries it. The
 views and their making are described in Hand-off views. The views run named
-below is ``make views`` on the build of the release run (record Closure runs,
-Release run).
+below is ``make views`` on the build of release 1.2 (record Release 1.2: a
+port's lookups to one bank).
 
 Placement
 ---------
@@ -78,23 +78,22 @@ drop to the M9 straps is outside the 3%. The figures:
 ======= ================ ================================================================
 Level   Drop (VDD, VSS)  Run
 ======= ================ ================================================================
-bank    0.61%, 0.58%     bank's sign-off run (Closure runs, Release run)
-top     1.89%, 1.53%     top's whole sign-off run (Closure runs, Release run)
+bank    0.61%, 0.58%     bank's sign-off run of release 1.2, the same as 1.0's
+top     1.89%, 1.53%     top's whole sign-off run of release 1.2
 ======= ================ ================================================================
 
 The whole run feeds each bank's current at one point on each of its M5
 supply pins, at the bank's middle row, where the worst drop lies. A hand
 analysis with each bank's current spread along its M5 supply pins read
 0.75% and 0.76% (Floorplan, clocking and power, Bank current at the middle
-row). The ECO of release 1.1 left both figures as they were (record
-Release 1.1: the error log's ECO).
+row). Releases 1.0, 1.1 and 1.2 read the same figures.
 
 Power
 -----
 
-The block draws 453.4 mW at the TT corner in mode ``func``, with ``clk`` at
+The block draws 453.9 mW at the TT corner in mode ``func``, with ``clk`` at
 0.909 ns and ``apb_pclk`` at 5.0 ns. This is sign-off's power check of
-release 1.1 (``make signoff`` of commit 92db4f6) on the activity of the
+release 1.2 (``make signoff`` of commit fe442db) on the activity of the
 testbench's ``workload`` run, in which every port offers one lookup each
 cycle, spread over the eight banks, all hits (Verification, Runs). The
 activity comes from a simulation without cell delays, so glitch power is
@@ -134,23 +133,23 @@ constraints time that step as synchronous.
 ``clk`` enters at the middle of the south edge and reaches the registers
 and SRAMs of both levels through the top's trunk (Floorplan, clocking and
 power, Clocking). The specification bounds the insertion at 650 ps and the
-skew over both levels at 120 ps. The figures of the release run (Closure
-runs, Release run):
+skew over both levels at 120 ps. The figures of release 1.2's ``make
+signoff``:
 
 ============= ====== =========== ======= ==========================================================
 Clock         Corner Insertion   Skew    Run
 ============= ====== =========== ======= ==========================================================
-``clk``       SS     511.2 ps    111.3   clock tree check through both levels
-``clk``       FF     339.4 ps    89.7    same run
-``apb_pclk``  SS     441.4 ps    29.9    same run
+``clk``       SS     532.3 ps    109.9   clock tree check through both levels
+``clk``       FF     327.2 ps    74.3    same run
+``apb_pclk``  SS     500.7 ps    58.5    same run
 ============= ====== =========== ======= ==========================================================
 
 The port budgets count from the mean clock arrival at the block's registers
 (Port budgets of the bank). Each Liberty model holds the tree inside its
 arcs, and its ``clk`` and ``apb_pclk`` pins carry ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs. At SS, for a rising edge with no slew at the
-pin, the top's model of the views run gives 341.9 to 454.2 ps for ``clk`` and
-353.6 to 384.7 ps for ``apb_pclk``. The chip's tree must bring the edge to
+pin, the top's model of the views run gives 372.4 to 485.2 ps for ``clk`` and
+405.2 to 471.4 ps for ``apb_pclk``. The chip's tree must bring the edge to
 each instance's ``clk`` pin earlier than to the registers of the
 neighbouring cores and of the L3 and mesh row by the block's mean register
 arrival, which lies in that range, so that the registers on both sides of a
@@ -218,6 +217,8 @@ locates a corrupted SRAM word is therefore no longer overwritten by the
 reports of later lookups of the same word. ERR_COUNT still counts every
 report. Software that reads the log, clears it and reads it again sees the
 same fields as in 1.0, and the offsets, fields and ports are unchanged.
+Release 1.2 changes no port or register. It changes only how fast a core's
+lookups to one bank issue (Interface, Lookup).
 
 Scan
 ----

@@ -270,3 +270,27 @@ GDS (1336 s) and its layout check (608 s), 1988 s in all. Alone, CI is 3.7
 minutes over its 30-minute aim, and scheduling cannot take that off, since
 the chain is one step after another; a shorter run needs a faster top flow
 or layout check. Not done here.
+
+Fourteenth run, release 1.2
+---------------------------
+
+``bash .ci/run`` from a fresh clone of commit 4c82555 (the top built from
+the patched sources, the four ECO steps out), empty HOME, bare ``PATH``,
+beside the ``make signoff`` of commit fe442db at six jobs for its whole
+length: 23 passed, 0 failed, 2118 s (35.3 minutes)::
+
+    PASS function-top 2114 s
+    PASS top-gds 1166 s
+    PASS function-bank 1090 s
+    PASS layout-top 722 s
+    PASS routing-top 650 s
+    PASS top-early 291 s
+    PASS scan-check-top 268 s
+    23 passed, 0 failed
+    open (listed in signoff/pending): 0
+
+``function-top`` set the length here: sign-off's bench, coverage and
+mutants of the top, on the patched testbench, whose workload run is longer,
+at a lower priority beside a sign-off run. The layout chain took 1949 s
+(bank 61 s, top flow 1166 s, layout check 722 s). The build held 6.3 GB.
+The run does not show whether CI meets its 30-minute aim alone.

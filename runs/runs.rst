@@ -69,6 +69,12 @@ release bars 21ca629 (j)  signoff   +19.2    0      +7.3  n/a       0   13,773 R
 CI, release 1.1           all       n/a      n/a    n/a   n/a       n/a n/a    CI from a clean clone
 CI, 53b351e and 4544a9a   all       n/a      n/a    n/a   n/a       n/a n/a    CI from a clean clone
 CI, ea4b8e0, alone        all       n/a      n/a    n/a   n/a       n/a n/a    CI from a clean clone
+top 1.2, working (k)      route     -1.8     -1.9   +3.1  n/a       0   n/a    Release 1.2: a port's lookups to one bank
+top 1.2, working (k)      finish    +1.6     0      +10.0 n/a       0   n/a    Release 1.2: a port's lookups to one bank
+make signoff 1.2, bank    signoff   +77.1    0      +6.7  n/a       0   2,453  Release 1.2: a port's lookups to one bank
+make signoff 1.2, top     signoff   +1.8     0      +7.6  n/a       0   13,352 Release 1.2: a port's lookups to one bank
+flat, make signoff 1.2    finish    +1.6     0      +7.4  n/a       n/a n/a    Release 1.2: a port's lookups to one bank
+CI, release 1.2           all       n/a      n/a    n/a   n/a       n/a n/a    CI from a clean clone
 ========================= ========= ======== ====== ===== ========= === ====== ================
 
 (a) On the layout before the final grid and scan order: it failed
@@ -96,3 +102,6 @@ commit 33c258a (same record).
 floorplan check on the ECO's finished layout too: both levels SIGNOFF PASS,
 every project check passed, the recorded figures unchanged; then ``make
 release`` on its build, SIGNOFF PASS at both levels.
+(k) The top of release 1.2, built from the patched sources with the 1.0
+flow at eight threads (commit 9fe0f81); its finish DEF is byte for byte
+that of the ``make signoff`` of commit fe442db (rows below it).

@@ -1,21 +1,22 @@
 name,figure,value
-stlb,bench_cycles,4091
+stlb,bench_cycles,5532
 stlb,bench_hit_latency_max,10
 stlb,bench_lookups_per_kcycle,8000
-stlb,bench_lookups_per_kcycle_random,5801
-stlb,cell_area_um2,13773
+stlb,bench_lookups_per_kcycle_own_bank,8000
+stlb,bench_lookups_per_kcycle_random,5886
+stlb,cell_area_um2,13352
 stlb,core_area_um2,116188
 stlb,die_area_um2,129212
 stlb,excepted_endpoints,151
 stlb,exceptions,14
-stlb,hold_slack_ns,0.007314
+stlb,hold_slack_ns,0.007628
 stlb,max_delays_ns,15.909
 stlb,period_ns,0.909
-stlb,power_mw,453.433
-stlb,setup_slack_ns,0.019232
-stlb,synth_cells,46542
-stlb,timed_endpoints,85452
-stlb,wire_length_um,1.52055e+06
+stlb,power_mw,453.938
+stlb,setup_slack_ns,0.001772
+stlb,synth_cells,46443
+stlb,timed_endpoints,85772
+stlb,wire_length_um,1.51887e+06
 stlb-eco,bench_cycles,4091
 stlb-eco,bench_hit_latency_max,10
 stlb-eco,bench_lookups_per_kcycle,8000
