@@ -98,8 +98,10 @@ Plusargs                               Covers                                   
                                        dead ``fill_id``; lookups timed against a FILL.
 ``+test=storm``                        PLRU of every set of banks 2 and 3; a full miss table with misses       all checks, no walk accepted and no miss
                                        parked, then beyond one bank's retry queue; 160 misses on distinct      answered while held, ports held off, 15
-                                       clusters with ``walk_ready`` held low for 1,500 cycles, then released   walks while the table is full
-                                       with random delays; then shared clusters.
+                                       clusters with ``walk_ready`` held low for 1,500 cycles, then released   walks while the table is full, every hit
+                                       with random delays; then shared clusters; then each port in turn        to an idle bank answered within 12 cycles
+                                       alternating hits between a bank that the seven other ports keep busy    of its transfer
+                                       and each other bank.
 ``+test=invalidate``                   Directed first: INV_PAGE hold-off, lookups and FILLs timed against      all checks, hold-off of 14 down to 10
                                        INV_PAGE, an invalidation operation held by a FILL in each bank, once   cycles, ``inv_done`` 3 edges later behind
                                        after a miss and once right after the bank's previous ``RSP_DONE``,     a held bank, marked responses before
@@ -473,5 +475,42 @@ of the bench pass in the simulator, and all twelve runs pass in Verilator
 (22 s one after another). The other eleven runs also pass with four banks in
 the simulator. The workload run grew from 4,091 to 5,532 cycles.
 
-Not covered: a port whose lookups alternate between two banks, and a port
-streaming to its own bank while other ports contend for that bank.
+The sign-off command's mutant check of the release 1.2 design left one
+mutant alive in the accept rule of ``stlb_issue_arbiter``. It holds bit 5 of
+``lowest`` at 0 in port 5's accept. When bank 5 grants port 5 an entry that
+is not its oldest and no lower bank grants port 5, the grant is lost,
+and so is any grant of a higher bank in the same cycle. The entry issues once
+it is its port's oldest, so the mutant only delays lookups.
+
+The ``storm`` run now ends with a case for it, so the bench keeps its twelve
+runs. Each port in turn alternates hits between a busy bank, to which the
+seven other ports stream hits, and each other bank in turn. It does so twice,
+with the port number plus one and then the port number as the busy bank,
+modulo the bank count, so every bank is an idle bank of every port. Every
+hit is checked against the reference model as in the other runs, and every
+hit to an idle bank must be answered within 12 cycles of its transfer. A hit
+takes 10 cycles, and a grant that the port drops for the grant of its oldest
+entry adds two, the lost slot and the next, in which the bank holds back a
+port with a single entry for it (Specification, Hub decisions).
+
+The case was run in the simulator on copies of the sources with the four
+patches applied, with the mutant made by hand, with the same mutant for port
+2 and bank 2, and with bit 2 held at 0 in port 6's accept. The ``storm`` run
+failed on all three, on the first two with::
+
+  BENCH FAIL: idle_bank_overtake: port 5 with bank 6 busy, hits to idle banks above 12 cycles: bank 5 in 38 (cycle 45203, time 41089372)
+  BENCH FAIL: idle_bank_overtake: port 2 with bank 3 busy, hits to idle banks above 12 cycles: bank 2 in 38 (cycle 44458, time 40412167)
+
+Built in Verilator as the sign-off command builds the bench, the port 5
+mutant fails the ``storm`` run on the same hit. Without the case, the
+``storm`` run passes on the port 5 and port 2 mutants. On the design the
+slowest hit to an idle bank took 12 cycles. All twelve runs pass in the
+simulator and in Verilator, and the workload run prints the same lines as
+before. With ``STLB_TB_NUM_BANKS`` at 4 all twelve runs pass in the
+simulator. The case adds 2,338 cycles to the ``storm`` run with eight banks
+(46,044 in all) and 1,282 with four. In Verilator the ``storm`` run took 2.6
+to 3.1 s of processor time before and 2.9 to 3.5 s after, in three runs of
+each.
+
+Not covered: a port streaming to its own bank while other ports contend for
+that bank.

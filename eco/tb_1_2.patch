@@ -161,3 +161,84 @@
      if (hit_latency_max > 11) fail($sformatf("hit_latency_max %0d, above 11", hit_latency_max));
    endtask
  
+@@ -2235,6 +2299,71 @@
+     foreach (ids[i]) wait_done(ids[i], response);
+   endtask
+ 
++  // every port in turn alternates hits between a bank that the seven other ports keep busy and the
++  // other banks, which are otherwise idle, so that its hits to idle banks overtake its older ones
++  task automatic case_idle_bank_overtake(logic [7:0] vmid, logic [15:0] asid);
++    logic [35:0]  clusters [8][$];
++    int           busy;
++    int           busy_ids [$];
++    int           idle_ids [$];
++    int           idle_banks [$];
++    int           overtaken;
++    int           latency;
++    string        slow;
++
++    // four clusters in each bank, installed by a miss each
++    for (int b = 0; b < num_banks; b++) begin
++      for (int k = 0; k < 4; k++) begin
++        clusters[b].push_back(fresh_cluster(b));
++        map_cluster(vmid, asid, clusters[b][k], random_attr(), 1, 0, random_pa_cluster());
++        void'(issue(k, clusters[b][k] + 36'(rng.below(8)), asid, vmid, LOAD));
++      end
++    end
++    wait_idle();
++
++    // two busy banks for each port, so that every bank is idle in one of them
++    for (int p = 0; p < 8; p++) begin
++      for (int phase = 0; phase < 2; phase++) begin
++        busy = (p + 1 - phase) % num_banks;
++        busy_ids.delete();
++        idle_ids.delete();
++        idle_banks.delete();
++
++        // seven ports stream to the busy bank
++        for (int q = 0; q < 8; q++) begin
++          if (q == p) continue;
++          for (int k = 0; k < 2 * num_banks; k++)
++            void'(issue(q, clusters[busy][rng.below(4)] + 36'(rng.below(8)), asid, vmid, LOAD, 1));
++        end
++
++        // the port alternates between the busy bank and each other bank
++        for (int k = 0; k < num_banks; k++) begin
++          idle_banks.push_back((busy + 1 + k % (num_banks - 1)) % num_banks);
++          busy_ids.push_back(issue(p, clusters[busy][rng.below(4)] + 36'(rng.below(8)), asid, vmid, LOAD, 1));
++          idle_ids.push_back(issue(p, clusters[idle_banks[k]][rng.below(4)] + 36'(rng.below(8)), asid, vmid, LOAD, 1));
++        end
++        wait_idle();
++        foreach (idle_ids[k]) if (!done_flag.exists(idle_ids[k]) || !done_flag.exists(busy_ids[k])) begin fail($sformatf("idle_bank_overtake: port %0d with bank %0d busy, a hit not answered", p, busy)); return; end
++
++        // a hit takes 10 cycles. a grant lost to the port's oldest entry adds two, the lost slot and the next,
++        // in which the bank holds back a port with a single entry for it, and by then the busy bank's round
++        // robin has passed the port.
++        slow = "";
++        overtaken = 0;
++        foreach (idle_ids[k]) begin
++          latency = int'(response_edge[idle_ids[k]] - transfer_edge[idle_ids[k]]);
++          if (latency > 12) slow = {slow, $sformatf(" bank %0d in %0d", idle_banks[k], latency)};
++          if (response_edge[idle_ids[k]] < response_edge[busy_ids[k]]) overtaken++;
++        end
++        if (slow != "")
++          fail($sformatf("idle_bank_overtake: port %0d with bank %0d busy, hits to idle banks above 12 cycles:%s",
++                         p, busy, slow));
++        if (overtaken == 0)
++          fail($sformatf("idle_bank_overtake: no hit of port %0d overtook its older hit to busy bank %0d", p, busy));
++      end
++    end
++  endtask
++
+   // miss table full with walk_ready low, then released
+   task automatic test_storm();
+     logic [7:0]   vmid;
+@@ -2301,6 +2430,8 @@
+     wait_cycles(400);
+     walker.hold_ready = 0;
+     wait_idle(60000);
++
++    case_idle_bank_overtake(vmid, asid);
+     check_error_log("storm");
+   endtask
+ 
