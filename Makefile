@@ -71,6 +71,9 @@ $(CI)/steps/%.result:
 	echo "$$result $* $$(( $$(date +%s) - start )) s" | tee $@
 
 # the order between steps: each after the steps whose products it reads
+# The patched sources are made once, by this make, before the steps that read them start side by
+# side: two steps making them at once would write the same folder.
+$(foreach step,function-top xcheck top-gds,$(call ci_result,$(step))): $(SRC)/stamp
 $(foreach step,bank-netlist bank-views bank-check bank-early layout-bank,$(call ci_result,$(step))): $(call ci_result,bank-gds)
 $(foreach step,bank-equiv scan-check-bank,$(call ci_result,$(step))): $(call ci_result,bank-netlist)
 $(call ci_result,top-gds): $(call ci_result,bank-views)

@@ -65,7 +65,7 @@ XCHECK_RTL ?= $(TOP_RTL) $(filter-out $(TOP_SOURCE_RTL),$(BANK_RTL))
 XCHECK_FILES = $(XCHECK_RTL) tb/models/asap7_cells.sv tb/models/fakeram_256x64.sv tb/xcheck/stlb_xcheck_tb.sv
 XCHECK_SEED ?= 1
 
-xcheck:
+xcheck: $(XCHECK_FILES)
 	mkdir -p $(CHECKS)/xcheck
 	$(call four_state_run,stlb_xcheck_tb,$(XCHECK_SEED),$(CHECK_THREADS),$(XCHECK_FILES)) \
 	  > $(CHECKS)/xcheck/xcheck.log 2>&1; \
