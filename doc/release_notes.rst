@@ -1,8 +1,51 @@
 Release notes
 =============
 
-Version 1.1
+Version 1.2
 -----------
+
+Version 1.2 lets a bank take lookups of one port in consecutive cycles. A
+bank's arbiter holds back the port that it granted in the previous cycle
+only while that port holds a single entry for the bank (Specification, Hub
+decisions, Issue), so the block serves one lookup per bank per cycle also
+when each port streams to a bank of its own, and a burst of hits from one
+port to one idle bank answers each hit in 10 cycles (Interface, Lookup).
+In 1.0 and 1.1 such a stream ran at half a bank's rate and its hits queued,
+the third hit of a burst taking 12 cycles against the bound of 11. Every
+port, register and other rule is as in 1.1, and so are the bank partition,
+its netlist, its views and its sign-off.
+
+The RTL and testbench changes are the patches ``eco/rtl_1_2.patch`` and
+``eco/tb_1_2.patch``, which make applies after the 1.1 patches to copies of
+the 1.0 sources (``flow/source.mk``). The top was laid out again from the
+patched sources with the 1.0 flow (record Release 1.2: a port's lookups to
+one bank). The 1.1 ECO's scripts stay in the tree and run at commit 339481b.
+
+Version 1.2 comes from one ``make signoff`` in a clean clone of commit
+fe442db:
+
+- ``stlb_bank``: SIGNOFF PASS, 28 checks, recorded, the same figures as 1.0,
+  and its GDS, abstract and Liberty with the 1.0 release's content
+  (``make same-as-1.0``).
+- ``stlb``: SIGNOFF PASS, 29 checks, recorded, ``levels`` reading the
+  bank's passing report. Setup +1.8 ps at SS, hold +7.6 ps at FF, drop
+  1.89% and 1.53%. The testbench's workload run gives 8,000 lookups per
+  1,000 cycles spread over the banks, 8,000 with each port on a bank of its
+  own, 5,886 on random banks and a longest hit of 10 cycles. The mutant
+  draw caught 28 of 30 and 18 of 20.
+- project checks on the new top: the scan shift of both levels, the
+  four-state run of the patched RTL, flat timing in ``func`` and ``shift``
+  (setup +1.6 ps at SS, hold +7.4 ps at FF, every port group within the
+  second version), the clock check (532.3 ps, 109.9 ps at SS), SLVT share,
+  utilization and channels, the floorplan checks of the floorplan, the
+  placement and the finished layout, and the bank's digests: all passed.
+- the top's last netlist is proved equal to the patched RTL by the
+  equivalence checker in CI (``make top-equiv``); ``make signoff`` does not
+  run it, and sign-off's own ``equiv`` and ``rtl`` checks passed.
+
+``make release`` has not run to its end on release 1.2: it is signed off
+but not cut.
+
 
 Version 1.1 changes the error log's register at 0x010. Named ERR_FIRST, it
 now keeps the first parity or multiple-hit report after a reset or a clear,
@@ -96,7 +139,8 @@ Open items
   CKINVDCx20, an INVx2 of the chain that the route stage's repair had
   resized. From commit 21ca629 it leaves fillers and decaps out (63.2% on
   both layouts) and passes clock inverters on a chain, and it also runs on
-  the ECO's finished layout (``eco-floorplan-check``). Its port-stage rule
+  the finished layout (the ECO's in 1.1, the top's own in ``top-check``
+  from 1.2). Its port-stage rule
   stays a placement rule: the tree stage takes the port stages' regions off,
   and its legalizing moved three flops of port stage 4 by 1.46 um west,
   their left edges 0.38 um into the hub (read from the 1.0 top's tree-stage
@@ -106,10 +150,20 @@ Open items
   keep; the equivalence checker and sign-off's equiv and rtl checks prove the
   result.
 
+- The top of release 1.2 holds +1.8 ps of setup slack at sign-off and
+  +1.6 ps in flat timing (1.0 and 1.1: +19.2 and +17.4 ps), on the accept
+  path of the issue arbiter, from a grant register through the port's
+  accept and the ingress queue's payload select into a bank request
+  register. The banks' register means lie 6 to 23 ps after the top's at SS,
+  where 1.0 held them within 12 ps (Floorplan, Clocking).
+- The four-bank build is checked in simulation only. Replays of waiting
+  misses still issue at most one every three cycles (Specification, Miss
+  unit).
 - The SRAM model has a typical view only, so every figure that rests on its
   timing is an estimate (Hand-off views).
-- Margins held at the release: clock skew 111.3 ps at SS against 120 ps;
-  flat hold +7.4 ps at FF; the top's hold +7.3 ps (record Closure runs).
+- Margins held at release 1.2: clock skew 109.9 ps at SS against 120 ps;
+  flat hold +7.4 ps at FF; the top's hold +7.6 ps (1.0 and 1.1: 111.3 ps,
+  +7.4 ps and +7.3 ps, record Closure runs).
 - The router's crosstalk repair is switched off, and neither level times
   crosstalk. Every timing margin in the documents leaves coupling out.
 - The top's drop is judged where sign-off feeds each bank's current (the
@@ -118,7 +172,10 @@ Open items
   Bank current at the middle row).
 - Three mutants survive the top's bench (27, 98 and 109) and three the
   bank's (6, 16 and 29) in the runs of 1.0, each with its reason
-  (Verification, Mutants).
+  (Verification, Mutants). In the draw of the 1.2 RTL, 24, 27, 98 and 109
+  survive the top's bench. The storm run of the
+  testbench (commit 420af59) fails on 24 made by hand in the simulator; no
+  mutant draw has run on that testbench yet.
 - Scripts: ``flow/flat/table.tcl`` types in both budget versions rather than
   reading them from the constraints; the ECO and shift-mode hold stages find
   their figures by reading SDC text and fail when they find none; the
@@ -130,6 +187,7 @@ Open items
   sign-off run), after 1661 s and 1782 s for 1.0, and in 1983 s with the
   floorplan check of the ECO's layout (twelfth run, beside a release run),
   and in 2019 s alone (thirteenth run), over its 30-minute aim; the top's
-  flow and layout check, one after the other, set it. The
+  flow and layout check, one after the other, set it. With 1.2's steps it
+  ran in 2118 s beside a ``make signoff`` (fourteenth run). The
   submitted CI run of commit 2b5ab77 failed, most likely on a full disk
   (record CI from a clean clone).

@@ -75,6 +75,7 @@ make signoff 1.2, bank    signoff   +77.1    0      +6.7  n/a       0   2,453  R
 make signoff 1.2, top     signoff   +1.8     0      +7.6  n/a       0   13,352 Release 1.2: a port's lookups to one bank
 flat, make signoff 1.2    finish    +1.6     0      +7.4  n/a       n/a n/a    Release 1.2: a port's lookups to one bank
 CI, release 1.2           all       n/a      n/a    n/a   n/a       n/a n/a    CI from a clean clone
+CI 1.2, 420af59, xcheck   all       n/a      n/a    n/a   n/a       n/a n/a    Release 1.2: a port's lookups to one bank
 ========================= ========= ======== ====== ===== ========= === ====== ================
 
 (a) On the layout before the final grid and scan order: it failed
