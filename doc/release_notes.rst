@@ -174,8 +174,8 @@ Open items
   bank's (6, 16 and 29) in the runs of 1.0, each with its reason
   (Verification, Mutants). In the draw of the 1.2 RTL, 24, 27, 98 and 109
   survive the top's bench. The storm run of the
-  testbench (commit 420af59) fails on 24 made by hand in the simulator; no
-  mutant draw has run on that testbench yet.
+  testbench of commit 420af59 catches 24: in CI's run of commit fb1ecf9 the
+  draw left 27, 98 and 109 (29 of 30, 18 of 20).
 - Scripts: ``flow/flat/table.tcl`` types in both budget versions rather than
   reading them from the constraints; the ECO and shift-mode hold stages find
   their figures by reading SDC text and fail when they find none; the
@@ -188,6 +188,9 @@ Open items
   floorplan check of the ECO's layout (twelfth run, beside a release run),
   and in 2019 s alone (thirteenth run), over its 30-minute aim; the top's
   flow and layout check, one after the other, set it. With 1.2's steps it
-  ran in 2118 s beside a ``make signoff`` (fourteenth run). The
+  ran in 2118 s beside a ``make signoff`` (fourteenth run), and in 2574 s
+  beside another (sixteenth run, commit fb1ecf9). The fifteenth run, of
+  commit 420af59, failed its four-state run, which started before the
+  patched sources were written; commit fb1ecf9 orders the steps. The
   submitted CI run of commit 2b5ab77 failed, most likely on a full disk
   (record CI from a clean clone).

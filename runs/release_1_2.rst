@@ -135,8 +135,9 @@ lower bank's grant, stuck so that bank 5's grant of an entry that is not
 the port's oldest is dropped, which only delays that entry until it becomes
 the oldest. The storm run now ends with a case for it (commit 420af59,
 Verification, Mutants): the run failed on 24 made by hand and on two like
-mutants, in the simulator, and passed on the design. No mutant draw has run
-on that testbench yet.
+mutants, in the simulator, and passed on the design. In CI's run of commit fb1ecf9
+(below), sign-off's mutant check on that testbench caught 24 in the storm
+run and left 27, 98 and 109: 29 of 30 and 18 of 20.
 
 The project's checks on the new top, in the same run:
 
@@ -189,6 +190,27 @@ makes them had written them. Commit fb1ecf9 gives it that prerequisite and
 has make write the patched sources once before the steps that read them
 start side by side. Every other step passed, among them ``top-gds`` in
 1091 s, ``function-top`` in 1711 s and ``top-equiv`` in 18 s.
+
+The sixteenth, ``bash .ci/run`` from a clean clone of commit fb1ecf9, empty
+HOME, bare ``PATH``, beside the ``make signoff`` of the same commit at six
+jobs for its whole length: 23 passed, 0 failed, 2574 s (42.9 minutes)::
+
+    PASS function-top 2567 s
+    PASS top-gds 1604 s
+    PASS function-bank 1524 s
+    PASS layout-top 902 s
+    PASS routing-top 756 s
+    PASS top-early 310 s
+    PASS scan-check-top 277 s
+    PASS xcheck 1 s
+    23 passed, 0 failed
+    open (listed in signoff/pending): 0
+
+``function-top`` and the layout chain (bank GDS 43 s, top flow 1604 s,
+layout check 902 s) each took about 2,550 s beside the sign-off run, which
+held six jobs and the flow's eight threads on 15 cores. Its ``top-equiv``
+proved the top's last netlist equal to the patched RTL (28 s). CI is over
+its 30-minute aim in this run; it was not run alone on this commit.
 
 Not checked
 -----------
