@@ -22,7 +22,7 @@ patched sources with the 1.0 flow (record Release 1.2: a port's lookups to
 one bank). The 1.1 ECO's scripts stay in the tree and run at commit 339481b.
 
 Version 1.2 comes from one ``make signoff`` in a clean clone of commit
-fe442db:
+fb1ecf9, whose figures are those of the earlier run of commit fe442db:
 
 - ``stlb_bank``: SIGNOFF PASS, 28 checks, recorded, the same figures as 1.0,
   and its GDS, abstract and Liberty with the 1.0 release's content
@@ -32,7 +32,8 @@ fe442db:
   1.89% and 1.53%. The testbench's workload run gives 8,000 lookups per
   1,000 cycles spread over the banks, 8,000 with each port on a bank of its
   own, 5,886 on random banks and a longest hit of 10 cycles. The mutant
-  draw caught 28 of 30 and 18 of 20.
+  draw caught 29 of 30 and 18 of 20 (28 of 30 at fe442db, before the
+  storm run's last case).
 - project checks on the new top: the scan shift of both levels, the
   four-state run of the patched RTL, flat timing in ``func`` and ``shift``
   (setup +1.6 ps at SS, hold +7.4 ps at FF, every port group within the

@@ -163,6 +163,26 @@ netlist equal to the patched RTL in CI's run of commit 4c82555 (step
 ``top-equiv``), which builds the same layout; ``make signoff`` does not run
 it, and sign-off's own ``equiv`` and ``rtl`` checks passed.
 
+``make signoff SIGNOFF_JOBS=6`` ran again in a clean clone of commit
+fb1ecf9, after the storm run's new case (commit 420af59) and CI's step order
+(commit fb1ecf9), and passed in 10330 s (2 h 52 min), beside CI's run of the
+same commit for its first 43 minutes::
+
+    SIGNOFF PASS stlb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    PASS  bench        16 of 16 items passed, 1460 s
+    PASS  ir           2 of 2 items passed, 3420 s
+    PASS  clocks       16 of 16 items passed, 4954 s
+    PASS  mutants      2 of 2 items passed, 6092 s
+    PASS  drc          3 of 3 items passed, 6412 s
+    SIGNOFF PASS stlb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its recorded figures are those of the run of fe442db above, byte for byte
+in runs/signoff.csv, and so are the project checks' figures (flat timing
++1.6 ps SS and +7.4 ps FF, clock 532.3 and 109.9 ps at SS, SLVT 6.2%, hub
+59.0%, 16 chains in 5826 cycles); all eleven passed. Its mutant draw caught
+24 in the storm run and left 27, 98 and 109 (29 of 30, 18 of 20).
+
 The same-as-1.0 check now holds only the bank's lines of the 1.0 digests,
 and stops unless it finds all five. On the working build it failed on two
 bad inputs: a digest list with the GDS's digest changed (``stlb_bank.gds:
