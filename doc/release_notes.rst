@@ -44,8 +44,9 @@ fb1ecf9, whose figures are those of the earlier run of commit fe442db:
   equivalence checker in CI (``make top-equiv``); ``make signoff`` does not
   run it, and sign-off's own ``equiv`` and ``rtl`` checks passed.
 
-``make release`` has not run to its end on release 1.2: it is signed off
-but not cut.
+``make release`` on the build of that run gave SIGNOFF PASS with
+``--release`` at ``stlb_bank`` (29 checks, the record's 18 figures) and at
+``stlb`` (30 checks, the record's 20 figures), in 8,261 s.
 
 
 Version 1.1 changes the error log's register at 0x010. Named ERR_FIRST, it

@@ -194,8 +194,19 @@ the ``make signoff`` run. The check's verdict does not change.
 Release
 -------
 
-``make release`` (``signoff run --release`` at both levels) has not run to
-its end on release 1.2.
+``make release SIGNOFF_JOBS=6`` ran on the build of the ``make signoff`` of
+commit fb1ecf9, in the same clean clone, from 05:53 to 08:11 (8,261 s)::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS stlb_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    bank unchanged since its sign-off
+
+    PASS  mutants      2 of 2 items passed, 6229 s
+    PASS  drc          3 of 3 items passed, 6542 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS stlb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each level's figures equal those recorded in runs/signoff.csv.
 
 CI
 --
