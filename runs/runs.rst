@@ -76,6 +76,7 @@ make signoff 1.2, top     signoff   +1.8     0      +7.6  n/a       0   13,352 R
 flat, make signoff 1.2    finish    +1.6     0      +7.4  n/a       n/a n/a    Release 1.2: a port's lookups to one bank
 bank, make signoff (l)    signoff   +77.1    0      +6.7  n/a       0   2,453  Release 1.2: a port's lookups to one bank
 top, make signoff (l)     signoff   +1.8     0      +7.6  n/a       0   13,352 Release 1.2: a port's lookups to one bank
+release bars, bank (l)    signoff   +77.1    0      +6.7  n/a       0   2,453  Release 1.2: a port's lookups to one bank
 release bars, top (l)     signoff   +1.8     0      +7.6  n/a       0   13,352 Release 1.2: a port's lookups to one bank
 CI, release 1.2           all       n/a      n/a    n/a   n/a       n/a n/a    CI from a clean clone
 CI 1.2, 420af59, xcheck   all       n/a      n/a    n/a   n/a       n/a n/a    Release 1.2: a port's lookups to one bank
@@ -112,5 +113,5 @@ flow at eight threads (commit 9fe0f81); its finish DEF is byte for byte
 that of the ``make signoff`` of commit fe442db (rows below it).
 (l) ``make signoff`` again in a clean clone of commit fb1ecf9, with the
 storm run's last case and CI's step order: both levels SIGNOFF PASS, every
-project check passed, the recorded figures those of fe442db; then ``make release`` on
-its build, SIGNOFF PASS at both levels (29 and 30 checks).
+project check passed, the recorded figures those of fe442db; then ``make
+release`` on its build, SIGNOFF PASS at both levels (29 and 30 checks).
