@@ -191,7 +191,8 @@ Open items
   and in 2019 s alone (thirteenth run), over its 30-minute aim; the top's
   flow and layout check, one after the other, set it. With 1.2's steps it
   ran in 2118 s beside a ``make signoff`` (fourteenth run), and in 2574 s
-  beside another (sixteenth run, commit fb1ecf9). The fifteenth run, of
+  beside another (sixteenth run, commit fb1ecf9), and in 2224 s alone
+  (seventeenth run, commit d1e1eb0). The fifteenth run, of
   commit 420af59, failed its four-state run, which started before the
   patched sources were written; commit fb1ecf9 orders the steps. The
   submitted CI run of commit 2b5ab77 failed, most likely on a full disk

@@ -241,7 +241,14 @@ jobs for its whole length: 23 passed, 0 failed, 2574 s (42.9 minutes)::
 layout check 902 s) each took about 2,550 s beside the sign-off run, which
 held six jobs and the flow's eight threads on 15 cores. Its ``top-equiv``
 proved the top's last netlist equal to the patched RTL (28 s). CI is over
-its 30-minute aim in this run; it was not run alone on this commit.
+its 30-minute aim in this run.
+
+The seventeenth, ``bash .ci/run`` from a clean clone of commit d1e1eb0
+(records only after fb1ecf9), empty HOME, bare ``PATH``, alone on the
+machine: 23 passed, 0 failed, 2224 s (37.1 minutes). ``function-top`` set
+it (2159 s: the top's bench, coverage and mutants on the patched testbench);
+the layout chain took about 2,210 s (top flow 1340 s, layout check 825 s).
+CI misses its 30-minute aim alone by 7.1 minutes; not mended here.
 
 Not checked
 -----------

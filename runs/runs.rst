@@ -81,6 +81,7 @@ release bars, top (l)     signoff   +1.8     0      +7.6  n/a       0   13,352 R
 CI, release 1.2           all       n/a      n/a    n/a   n/a       n/a n/a    CI from a clean clone
 CI 1.2, 420af59, xcheck   all       n/a      n/a    n/a   n/a       n/a n/a    Release 1.2: a port's lookups to one bank
 CI 1.2, fb1ecf9           all       n/a      n/a    n/a   n/a       n/a n/a    Release 1.2: a port's lookups to one bank
+CI 1.2, d1e1eb0, alone    all       n/a      n/a    n/a   n/a       n/a n/a    Release 1.2: a port's lookups to one bank
 ========================= ========= ======== ====== ===== ========= === ====== ================
 
 (a) On the layout before the final grid and scan order: it failed
