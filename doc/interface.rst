@@ -38,7 +38,7 @@ Port                        Dir   Width Meaning
 ``core<i>_rsp_frame``       out   32    PA[43:12] of the requested page
 ``core<i>_rsp_attr``        out   6     bit 0 read, 1 write, 2 execute, 3 user, 5:4 memory type
 ``core<i>_rsp_page_valid``  out   8     valid mask of the eight pages of the cluster
-``core<i>_rsp_offsets``     out   24    frame offset PA[14:12] of page j in bits 3j+2:3j, any value for a page outside ``page_valid``
+``core<i>_rsp_offsets``     out   24    frame offset PA[14:12] of page j in bits 3j+2:3j, any value for a page outside ``page_valid``, except in a fault response
 =========================== ===== ===== =====================================
 
 Walk request, valid/ready, driven from registers. The block holds

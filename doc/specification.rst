@@ -396,8 +396,9 @@ Control and parity log
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The APB3 slave holds CTRL and INJECT in ``apb_pclk``. The CTRL bits cross to
-``clk`` through ``stlb_sync``. INJECT's arm crosses as a toggle and returns a
-toggle when a FILL has used it. Bank reports are counted in ``clk``, the
+``clk`` through ``stlb_sync``. INJECT's arm crosses by a four-phase handshake
+(Hub decisions, Control crossings), whose acknowledge rises when a FILL has
+used the arm. Bank reports are counted in ``clk``, the
 first one after a reset or clear is held (Interface, Control registers), and
 both are copied to ``apb_pclk`` by a toggle handshake that repeats continuously, so a
 reset of either side alone loses nothing after release.
