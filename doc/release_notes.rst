@@ -192,7 +192,8 @@ Open items
   flow and layout check, one after the other, set it. With 1.2's steps it
   ran in 2118 s beside a ``make signoff`` (fourteenth run), and in 2574 s
   beside another (sixteenth run, commit fb1ecf9), and in 2224 s alone
-  (seventeenth run, commit d1e1eb0). The fifteenth run, of
+  (seventeenth run, commit d1e1eb0) and about 2061 s alone (eighteenth
+  run, commit 1bd8bbd). The fifteenth run, of
   commit 420af59, failed its four-state run, which started before the
   patched sources were written; commit fb1ecf9 orders the steps. The
   submitted CI run of commit 2b5ab77 failed, most likely on a full disk

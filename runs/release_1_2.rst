@@ -250,6 +250,13 @@ it (2159 s: the top's bench, coverage and mutants on the patched testbench);
 the layout chain took about 2,210 s (top flow 1340 s, layout check 825 s).
 CI misses its 30-minute aim alone by 7.1 minutes; not mended here.
 
+The eighteenth, from a clean clone of commit 1bd8bbd (documents only after
+fb1ecf9), empty HOME, bare ``PATH``, alone on the machine: 23 passed, 0
+failed, about 2061 s (34.4 minutes, from the clone's creation to the log's
+last write, since the script prints no total). ``function-top`` again set it
+(2055 s), with ``top-gds`` at 1275 s and ``layout-top`` at 728 s. CI misses
+its 30-minute aim by about 4.4 minutes.
+
 Not checked
 -----------
 

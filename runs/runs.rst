@@ -82,6 +82,7 @@ CI, release 1.2           all       n/a      n/a    n/a   n/a       n/a n/a    C
 CI 1.2, 420af59, xcheck   all       n/a      n/a    n/a   n/a       n/a n/a    Release 1.2: a port's lookups to one bank
 CI 1.2, fb1ecf9           all       n/a      n/a    n/a   n/a       n/a n/a    Release 1.2: a port's lookups to one bank
 CI 1.2, d1e1eb0, alone    all       n/a      n/a    n/a   n/a       n/a n/a    Release 1.2: a port's lookups to one bank
+CI 1.2, 1bd8bbd, alone    all       n/a      n/a    n/a   n/a       n/a n/a    Release 1.2: a port's lookups to one bank
 ========================= ========= ======== ====== ===== ========= === ====== ================
 
 (a) On the layout before the final grid and scan order: it failed
